@@ -5,7 +5,7 @@ source $::env(SET_RC_TCL)
 source $::env(FTNR_ROOT)/flow/report_stage.tcl
 set reports $::env(FTNR_REPORTS)
 set block [ord::get_db_block]
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M3
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 

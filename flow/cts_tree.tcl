@@ -4,9 +4,10 @@ read_sdc $::env(FTNR_SDC)
 source $::env(SET_RC_TCL)
 set block [ord::get_db_block]
 
-# The platform prices clock wires at 51 ohm/um, and the tree is meant for M5
-# at 19, so clock nets are estimated on M5.
-set_wire_rc -clock -layer M5
+# The router puts 86% of the leaf nets' wire on M2 and M3 and the trunk
+# mostly on M4, so clock wires are priced on M3. Priced on M5, the tree
+# stage read the register skew 33 ps lower than extraction did.
+set_wire_rc -clock -layer M3
 set_dont_use $::env(DONT_USE_CELLS)
 
 # SRAM CLOCK GATES
@@ -37,12 +38,14 @@ foreach inst [$block getInsts] {
 puts "register clock gates resized: $register_gates"
 
 # CLOCK TREE
-# The tree builder chooses its own leaf clusters. Clusters of 20 sinks
-# within 50 um narrowed the register spread before routing, but left leaf
-# nets with far sinks whose clock slew reached 147 ps at TT after routing.
+# Leaf clusters of at most 20 sinks within 50 um. The far sinks that the
+# clustering still leaves on a leaf, and the coarse balance of the gated
+# branches, are mended after the tree is built.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+    -sink_clustering_size $::env(FTNR_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(FTNR_CLUSTER_DIAMETER) \
     -root_buf $::env(FTNR_CLOCK_BUFFER) -buf_list $::env(FTNR_CLOCK_BUFFER)
+source $::env(FTNR_ROOT)/flow/clock_balance.tcl
 detailed_placement
 
 # SCAN ORDER BY CLOCK LEAF

@@ -35,7 +35,7 @@ global_connect
 
 # CONSTRAINTS ON PLACEMENT ESTIMATES
 set ::clock_tree_built 1
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M3
 estimate_parasitics -placement
 read_sdc $::env(FTNR_SDC)
 

@@ -1,0 +1,246 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_buffer [[ord::get_db] findMaster $::env(FTNR_CLOCK_BUFFER)]
+set delay_buffer $::env(FTNR_DELAY_BUFFER)
+set leaf_radius [expr {round($::env(FTNR_LEAF_RADIUS) * $dbu)}]
+set balance_window $::env(FTNR_BALANCE_WINDOW)
+
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc clock_input {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst findITerm CLK] }
+    return [$inst findITerm A]
+}
+
+# CLOCK SINKS
+# Register and SRAM clock pins, as the timer lists them, with the cells that
+# drive them directly. A driver whose net also feeds other tree cells is
+# left out of the balance.
+proc clock_sinks {} {
+    global sink_pins
+    set sinks {}
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        lappend sinks $iterm
+        set sink_pins($iterm) $pin
+    }
+    return $sinks
+}
+
+proc leaf_drivers {sinks} {
+    set leaves [dict create]
+    foreach iterm $sinks {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} {
+                dict lappend leaves [[$driver getInst] getName] $iterm
+            }
+        }
+    }
+    return $leaves
+}
+
+# A leaf net may also carry the tree builder's dummy loads, cells whose
+# output drives nothing.
+proc sinks_only {output} {
+    set others 0
+    foreach iterm [[$output getNet] getITerms] {
+        if {$iterm eq $output || ![$iterm isInputSignal]} continue
+        if {![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} continue
+        set load [output_iterm [$iterm getInst]]
+        if {$load ne "NULL" && [$load getNet] ne "NULL"} { incr others }
+    }
+    return [expr {$others == 0}]
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# The clock gate or port above a tree cell
+proc gate_above {inst} {
+    while {1} {
+        set net [[clock_input $inst] getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return [$net getName] }
+        if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
+        set inst $driver
+    }
+}
+
+# FAR SINKS
+# The tree builder's leaf clusters can keep a few sinks far from their
+# buffer, whose wire then runs on M2 and M3 and misses the clock slew limit
+# after routing. Such a sink moves to the nearest leaf buffer below the
+# same clock gate. Where there is none within the radius, the far sinks get
+# a buffer of their own, fed from the same net as their old one.
+set sinks [clock_sinks]
+set leaves [leaf_drivers $sinks]
+set candidates [dict create]
+dict for {name pins} $leaves {
+    set driver [$block findInst $name]
+    if {[$driver getMaster] ne $clock_buffer} continue
+    dict lappend candidates [gate_above $driver] [list $driver [inst_centre $driver]]
+}
+set moved 0
+set added 0
+dict for {name pins} $leaves {
+    set driver [$block findInst $name]
+    if {[$driver getMaster] ne $clock_buffer} continue
+    set centre [inst_centre $driver]
+    set gate [gate_above $driver]
+    set far {}
+    foreach iterm $pins {
+        set sink [inst_centre [$iterm getInst]]
+        if {[distance $centre $sink] <= $leaf_radius} continue
+        set nearest ""
+        set best $leaf_radius
+        foreach candidate [dict get $candidates $gate] {
+            lassign $candidate other other_centre
+            if {$other eq $driver} continue
+            set gap [distance $other_centre $sink]
+            if {$gap <= $best} {
+                set best $gap
+                set nearest $other
+            }
+        }
+        if {$nearest eq ""} {
+            lappend far $iterm
+            continue
+        }
+        $iterm disconnect
+        $iterm connect [[output_iterm $nearest] getNet]
+        incr moved
+    }
+    set input_net [[$driver findITerm A] getNet]
+    while {[llength $far]} {
+        set seed [inst_centre [[lindex $far 0] getInst]]
+        set group {}
+        set rest {}
+        foreach iterm $far {
+            if {[distance $seed [inst_centre [$iterm getInst]]] <= $leaf_radius} {
+                lappend group $iterm
+            } else {
+                lappend rest $iterm
+            }
+        }
+        set far $rest
+        set x 0
+        set y 0
+        foreach iterm $group {
+            lassign [inst_centre [$iterm getInst]] sink_x sink_y
+            incr x $sink_x
+            incr y $sink_y
+        }
+        incr added
+        set buffer [odb::dbInst_create $block $clock_buffer ${name}_far_$added]
+        $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_far_${added}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $input_net
+        [$buffer findITerm Y] connect $net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $net
+            incr moved
+        }
+    }
+}
+puts "clock balance: $moved far sinks moved, $added new leaf buffers"
+
+# LATE ARRIVALS AT SS
+# The latest rise at each sink and the clock that it comes from
+proc late_arrivals {sinks} {
+    global sink_pins
+    set arrivals [dict create]
+    foreach iterm $sinks {
+        set name [pin_name $iterm]
+        set vertex [lindex [$sink_pins($iterm) vertices] 0]
+        set paths [$vertex path_iterator rise max]
+        set worst ""
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\d+ slow \^max (\S+) \^ \(clock prop\)} [$path tag] -> clock]} continue
+            set arrival [sta::time_sta_ui [$path arrival]]
+            if {$worst eq "" || $arrival > $worst} { set worst $arrival }
+        }
+        $paths finish
+        if {$worst eq ""} { error "clock balance: no late arrival at $name" }
+        dict set arrivals $name [list $clock $worst]
+    }
+    return $arrivals
+}
+
+# LEAF BALANCE
+# The tree builder balances the gated branches against the free ones only
+# coarsely. A leaf whose earliest sink lies more than the window below the
+# latest sink of its clock gets a delay buffer in front of its driver, one
+# round at a time, while the shortfall is more than half a buffer's delay.
+set_propagated_clock [all_clocks]
+set sinks [clock_sinks]
+set buffer_delay $::env(FTNR_DELAY_BUFFER_PS)
+set inserted 0
+set skipped 0
+for {set round 1} {$round <= 8} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set arrivals [late_arrivals $sinks]
+    set latest [dict create]
+    dict for {name info} $arrivals {
+        lassign $info clock arrival
+        if {![dict exists $latest $clock] || $arrival > [dict get $latest $clock]} { dict set latest $clock $arrival }
+    }
+    set round_inserted 0
+    dict for {name pins} [leaf_drivers $sinks] {
+        set earliest ""
+        foreach iterm $pins {
+            lassign [dict get $arrivals [pin_name $iterm]] clock arrival
+            if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
+        }
+        set shortfall [expr {[dict get $latest $clock] - $balance_window - $earliest}]
+        if {$shortfall <= $buffer_delay / 2} continue
+        set driver [$block findInst $name]
+        if {![sinks_only [output_iterm $driver]]} {
+            if {$round == 1} { incr skipped }
+            continue
+        }
+        set input [clock_input $driver]
+        lassign [inst_centre $driver] x y
+        incr inserted
+        incr round_inserted
+        insert_buffer -buffer_cell $delay_buffer -net [get_nets -of_objects [sta::find_pin [pin_name $input]]] \
+            -load_pins [sta::find_pin [pin_name $input]] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name clock_delay_$inserted -net_name clock_delay_net_$inserted
+    }
+    puts [format "clock balance round %d: latest %.1f ps on clk, %d delay buffers" $round [dict get $latest clk] $round_inserted]
+    if {$round == 1} {
+        # the five latest sinks
+        set order [lsort -real -decreasing -stride 2 -index {1 1} $arrivals]
+        foreach {name info} [lrange $order 0 9] { puts "  late sink $name $info" }
+    }
+    if {$round_inserted == 0} break
+}
+foreach inst [$block getInsts] {
+    if {[string match *clock_delay_* [$inst getName]]} { $inst setPlacementStatus PLACED }
+}
+puts "clock balance: $inserted delay buffers, $skipped mixed drivers left alone"
