@@ -34,19 +34,22 @@ include flow/flow.mk
 # PROJECT'S OWN CHECKS
 include scripts/checks.mk
 include scripts/exceptions.mk
+include scripts/spares.mk
+include scripts/clock_tree.mk
 include tb/random_start.mk
 
 # Until the routed database exists, CI holds the placed one to them.
 own-checks: place
 	$(MAKE) --no-print-directory check-macros check-slvt check-scan check-reset-x check-exceptions \
-		check-corner-arcs CHECK_DB=$(PLACED_ODB) ARCS_DB=$(PLACED_ODB)
+		check-corner-arcs check-spares CHECK_DB=$(PLACED_ODB) ARCS_DB=$(PLACED_ODB)
 
 # The routed ECO database is the one handed over. Each check is also run on
 # its bad inputs, which must fail.
 FINAL_ODB := $(FLOW_RESULTS)/7_eco.odb
 FINAL_CHECKS := check-macros check-macros-gds check-slvt check-scan check-reset-x check-clock-tree \
-	check-corner-arcs check-exceptions bench-random check-bad-inputs check-bad-inputs-gds \
-	check-clock-tree-bad check-floorplan-bad check-corner-arcs-bad check-exceptions-bad bench-random-bad
+	check-corner-arcs check-exceptions check-spares bench-random check-bad-inputs check-bad-inputs-gds \
+	check-clock-tree-bad check-floorplan-bad check-corner-arcs-bad check-exceptions-bad check-spares-bad \
+	bench-random-bad
 final-checks:
 	@passed=0; failed=0; \
 	for check in $(FINAL_CHECKS); do \
@@ -80,11 +83,13 @@ ci:
 # SIGN-OFF
 # Rebuilds every stage whose inputs changed, to the ECO's GDS, then runs the
 # sign-off command, which records its figures, and the project's own checks
-# on the ECO database. Both run even when the other fails.
+# on the ECO database. Both run even when the other fails. The clock tree
+# picture and level table of the ECO database come last.
 signoff: eco
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record -j $(THREADS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
+	$(MAKE) --no-print-directory clock-tree-picture CHECK_DB=$(FINAL_ODB) || status=1; \
 	test $$status -eq 0
 
 clean:

@@ -691,6 +691,88 @@ above and not sideways along M6. The block's power pins are its M9 straps.
 The SRAMs join the grid from their M4 pins to M5. Signals use M1 to M7.
 
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a later change of function can be
+made in the metal layers alone. A spare group is one ``TIELOx1_ASAP7_75t_L``
+and the LVT cells below, which cover a small change of control or a constant.
+There are 72 groups of 12 cells, 864 cells in all, about 1.2% of the 69,500
+cells placed after the clock tree. The mix is kept in ``flow/spare_mix.txt``,
+which both the placement stage and the check read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per group
+   * - tie
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+   * - inverter
+     - ``INVx4_ASAP7_75t_L``
+     - 2
+   * - nand
+     - ``NAND2x2_ASAP7_75t_L``
+     - 1
+   * - nor
+     - ``NOR2x2_ASAP7_75t_L``
+     - 1
+   * - aoi21, oai21
+     - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
+     - 1 each
+   * - aoi22, oai22
+     - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
+     - 1 each
+   * - xor
+     - ``XOR2x2_ASAP7_75t_L``
+     - 1
+   * - ao22
+     - ``AO22x2_ASAP7_75t_L``
+     - 1
+   * - flop
+     - ``SDFHx2_ASAP7_75t_L``
+     - 1
+
+The gates are of a strength that can drive a long net. The AOI and OAI cells
+of the library go no higher than x1. The library has no 2-input multiplexer,
+so ``AO22x2`` with one of the group's inverters on the select stands in for
+one. The XOR is the LVT cell, since the RVT XOR2 and XNOR2 are barred
+(Libraries and corners).
+
+Placement spreads the groups over the standard-cell area in proportion to
+the logic. The west end (127.7 um) is cut into 6 bins of 21.3 um at full
+strip height, and the band above the SRAM row (285.4 um) into 14 bins of
+20.4 um, each from the band's bottom edge (macro top plus the 2.0 um halo)
+to the top of the core. Each bin gets the groups' share of its cell area in
+global placement, rounded down, at least one group where there is logic, and
+the groups left over go to the largest remainders. Within a bin the groups
+are spread in x and scattered in y. No spare stands in the SRAM row or over
+a macro. The spares are added after the scan chains are stitched, so no
+spare flop is on a chain, and they are fixed (``FIRM``) after the detailed
+placement of that stage. No later legalization can move a fixed cell.
+Placement writes their names, masters, places and orientations to
+``3_place_spares.txt``.
+
+Every input of a group's cells is on the output net of the group's tie
+cell, and no output is connected. The flop's ``D``, ``SI``, ``SE`` and
+``CLK`` are tied low and ``QN`` is left open. Every gate, tie cell and tie
+net is ``dont_touch``, so repair, the tie fanout repair of global routing
+and the ECO leave them alone. The flops are not, because the tree builder
+stops on a ``dont_touch`` flop (``ODB-0370``). With its clock tied low, a
+spare flop is listed by the timer as an unclocked register, and the CI
+check of unconstrained endpoints leaves out exactly those pins.
+
+Spare cells are named ``spare_<bin>_<group>_<kind>`` with a number after
+the kind where a group has two (``spare_7_2_inverter1``), and their tie nets
+``spare_<bin>_<group>_low``. ``make check-spares`` holds a database to
+this section. It fails when a spare is missing, moved from its place in
+the table of the same build, connected at an output, or has an input that
+is not on a tie output, or when a gate, tie cell or tie net is not
+``dont_touch``. It reports the count by master and by region.
+
+
 RTL freeze
 ----------
 
@@ -711,6 +793,29 @@ with the register tree rather than put on a separate macro tree. The tree
 builder puts the 43 gates of ``clk`` on one tree of their own and builds
 each gate's subtree apart, so the spread of the register arrivals comes from
 the insertion delay of the gate groups rather than from inside any group.
+
+The tree is built in three steps in the clock tree stage:
+
+- The tree builder makes leaf clusters of at most 20 sinks within 50 um,
+  with ``BUFx12_ASAP7_75t_L`` at every level.
+- A sink more than 30 um from its leaf buffer moves to the nearest leaf
+  buffer below the same clock gate, or, where there is none within 30 um, to
+  a new buffer of the same kind, fed from the same net as its old one. The
+  leaf wires run mostly on M2 and M3, and a leaf of the release 1.0 kind
+  with two flops 55 um away reached 146 ps of clock slew at TT.
+- Each leaf whose earliest sink is more than 70 ps before the latest sink
+  of its clock gets ``BUFx2_ASAP7_75t_L`` delay buffers (about 15 ps each
+  at SS) in front of its driver, until it is within half a buffer of that
+  window. The tree builder balances the gate groups only coarsely, and
+  without this step the register skew of ``clk`` was 152 ps after routing.
+
+The router gives the leaf nets 86% of their wire on M2 and M3 and the trunk
+nets mostly M4 and M5, so the clock wires are priced on M3 from the clock
+tree stage to global route. Priced on M5, the tree stage read the skew
+33 ps lower than extraction. ``make clock-tree-picture`` writes the levels
+of each tree, the wire of its nets by layer and a picture of the tree over
+the placement.
+
 ``make check-clock-tree`` measures insertion delay and skew per clock on the
 routed database, registers and SRAM pins apart, and holds the register skew
 to 125 ps, a tenth of the ``clk`` period, and the SRAM mean to within 60 ps

@@ -16,8 +16,22 @@ proc lines_matching {file pattern} {
 }
 
 # UNCONSTRAINED ENDPOINTS
+# The spare flops have their clock and inputs tied low, so the timer lists
+# them as unclocked. A warning is left out only when every pin that it
+# lists is on a spare flop.
 check_setup -verbose > $reports/3_check_setup.txt
-set found [lines_matching $reports/3_check_setup.txt {\S}]
+set found {}
+set warning {}
+foreach line [concat [lines_matching $reports/3_check_setup.txt {\S}] [list end]] {
+    if {[string match "  *" $line]} {
+        if {![regexp {^\s+spare_\d+_\d+_flop/} $line]} { lappend warning $line }
+        continue
+    }
+    if {[llength $warning] > 1 || ([llength $warning] == 1 && ![regexp {There (are|is) \d+ (unclocked|unconstrained)} [lindex $warning 0]])} {
+        lappend found {*}$warning
+    }
+    set warning [list $line]
+}
 if {[llength $found]} {
     fail "check_setup: [lindex $found 0] ([llength $found] lines in 3_check_setup.txt)"
 }

@@ -47,13 +47,13 @@ FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_synth.v flow/floorplan.tcl flow/scan_swap.t
 	flow/pdn.tcl flow/load.tcl flow/config.mk flow/stages.mk $(wildcard constraints/*.sdc)
 GLOBAL_PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb flow/global_place.tcl flow/load.tcl \
 	flow/config.mk flow/stages.mk $(wildcard constraints/*.sdc)
-PLACE_INPUTS = $(FLOW_RESULTS)/3_1_global_place.odb flow/place.tcl flow/scan_stitch.tcl \
+PLACE_INPUTS = $(FLOW_RESULTS)/3_1_global_place.odb flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/spare_mix.txt \
 	flow/report_paths.tcl flow/checks.tcl flow/place_picture.py flow/load.tcl flow/config.mk flow/stages.mk $(wildcard constraints/*.sdc)
 
 # The stages after placement time both corners, so their inputs are the
 # corner loader and the stage report besides their own script.
 CORNER_INPUTS = flow/load_corners.tcl flow/report_stage.tcl flow/config.mk flow/stages.mk $(wildcard constraints/*.sdc)
-CTS_TREE_INPUTS = $(FLOW_RESULTS)/3_place.odb flow/cts_tree.tcl flow/scan_reorder.tcl $(CORNER_INPUTS)
+CTS_TREE_INPUTS = $(FLOW_RESULTS)/3_place.odb flow/cts_tree.tcl flow/clock_balance.tcl flow/scan_reorder.tcl $(CORNER_INPUTS)
 CTS_INPUTS = $(FLOW_RESULTS)/4_1_cts_tree.odb flow/cts.tcl $(CORNER_INPUTS)
 GROUTE_INPUTS = $(FLOW_RESULTS)/4_cts.odb flow/global_route.tcl $(CORNER_INPUTS)
 ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb flow/detail_route.tcl $(CORNER_INPUTS)
@@ -65,8 +65,13 @@ PLACE_SETTINGS = FTNR_PORT_BUFFER=BUFx2_ASAP7_75t_L
 
 # CLOCK TREE AND REPAIR SETTINGS
 # Margins are in ps. Hold is repaired at both corners, and binds at the fast one.
+# A leaf keeps its sinks within 30 um of its buffer, so that its wire stays
+# short on M2 and M3. Leaves more than 70 ps early on the M3 estimate get
+# delay buffers of about 15 ps each. Extraction read the skew about 12 ps
+# above that estimate, which leaves room under the 125 ps limit.
 CTS_TREE_SETTINGS = FTNR_CLOCK_BUFFER=BUFx12_ASAP7_75t_L FTNR_SRAM_GATE=ICGx4_ASAP7_75t_L \
-	FTNR_REGISTER_GATE=ICGx2_ASAP7_75t_L
+	FTNR_REGISTER_GATE=ICGx2_ASAP7_75t_L FTNR_CLUSTER_SIZE=20 FTNR_CLUSTER_DIAMETER=50 \
+	FTNR_LEAF_RADIUS=30 FTNR_BALANCE_WINDOW=70 FTNR_DELAY_BUFFER=BUFx2_ASAP7_75t_L FTNR_DELAY_BUFFER_PS=15
 CTS_SETTINGS = FTNR_SETUP_MARGIN=10 FTNR_HOLD_MARGIN=10
 # Against the global-route estimate, extraction after routing took 35 to 46
 # ps of setup at SS and 7 to 13 ps of hold at FF, so both keep a margin

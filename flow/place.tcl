@@ -16,6 +16,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FTNR_ROOT)/flow/scan_stitch.tcl
 tee -quiet -file $reports/3_place_sdc.log [list read_sdc $::env(FTNR_SDC)]
 
+# SPARE CELLS
+# Added once the chains exist, so that no spare flop joins a chain.
+source $::env(FTNR_ROOT)/flow/spare_cells.tcl
+
 # REPAIR LIMITS
 set_max_transition $::env(FTNR_REPAIR_SLEW) [current_design]
 
@@ -24,6 +28,17 @@ estimate_parasitics -placement
 repair_design -verbose
 detailed_placement
 optimize_mirroring
+
+# SPARE PLACES
+# The spares are fixed where they now stand, so that no later legalization
+# moves them. The table is what the spare check compares against.
+set spares [open $reports/3_place_spares.txt w]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    $inst setPlacementStatus FIRM
+    puts $spares "[$inst getName] [[$inst getMaster] getName] [join [$inst getLocation]] [$inst getOrient]"
+}
+close $spares
 global_connect
 estimate_parasitics -placement
 write_db $::env(FTNR_OUTPUT)

@@ -9,13 +9,14 @@ COLOURS = {
     "macro": 0x808080, "keep": 0x303030, "u_input": 0xe6194b, "u_prefilter": 0x3cb44b,
     "u_product": 0xffe119, "u_window_ctrl": 0x4363d8, "u_forward": 0xf58231,
     "u_backward": 0x911eb4, "u_combiner": 0x46f0f0, "u_reorder": 0xf032e6,
-    "u_config_load": 0xbcf60c, "u_ahb_regs": 0xfabebe, "other": 0xffffff,
+    "u_config_load": 0xbcf60c, "u_ahb_regs": 0xfabebe, "other": 0xffffff, "spare": 0x00ff00,
 }
 
 layout = db.Layout()
 top = layout.create_cell("ftnr")
 layers = {}
 die = None
+spares = []
 for line in open(cells_file):
     fields = line.split()
     if fields[0] == "dbu":
@@ -26,6 +27,9 @@ for line in open(cells_file):
         continue
     name, master = fields[0], fields[1]
     box = db.Box(*map(int, fields[2:6]))
+    if name.startswith("spare_"):
+        spares.append(box)
+        continue
     if master.startswith("fakeram"):
         group = "macro"
     elif master.startswith("TAPCELL"):
@@ -37,6 +41,12 @@ for line in open(cells_file):
     if group not in layers:
         layers[group] = (len(layers) + 1, layout.layer(len(layers) + 1, 0, group))
     top.shapes(layers[group][1]).insert(box)
+# Spare cells are a few pixels wide at this scale, so each is drawn 0.5 um
+# larger on every side, on top of the logic.
+layers["spare"] = (99, layout.layer(99, 0, "spare"))
+margin = int(0.5 / layout.dbu)
+for box in spares:
+    top.shapes(layers["spare"][1]).insert(box.enlarged(margin, margin))
 layers["die"] = (100, layout.layer(100, 0, "die"))
 edge = int(0.3 / layout.dbu)
 frame = db.Region(die.enlarged(edge, edge)) - db.Region(die)

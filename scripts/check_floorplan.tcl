@@ -215,9 +215,10 @@ proc clock_root {inst} {
     }
     return ""
 }
+# Spare flops stay off the chains.
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr scan_flops }
 }
 set chained 0
 set index 0

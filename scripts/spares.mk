@@ -1,0 +1,34 @@
+# SPARE CELLS
+# The spares of CHECK_DB are held to the group mix and to the table that
+# placement wrote in the same build.
+FLOW_RESULTS  ?= build/flow/results
+CHECKS_DIR    ?= build/checks
+CHECK_DB      ?= $(FLOW_RESULTS)/6_final.odb
+SPARE_MIX     ?= flow/spare_mix.txt
+SPARE_TABLE   ?= build/flow/reports/3_place_spares.txt
+SPARE_REPORT   = $(CHECKS_DIR)/spares_$(basename $(notdir $(CHECK_DB))).txt
+SPARE_OPENROAD = timeout 600 openroad -exit -no_init -threads 4
+
+.PHONY: check-spares check-spares-bad
+
+check-spares:
+	mkdir -p $(CHECKS_DIR)
+	FTNR_DB=$(CHECK_DB) FTNR_SPARE_MIX=$(SPARE_MIX) FTNR_SPARE_TABLE=$(SPARE_TABLE) \
+		FTNR_REPORT=$(SPARE_REPORT) $(SPARE_OPENROAD) scripts/check_spares.tcl
+
+# Each spoiled copy must fail with a FAIL line of its own kind that names the
+# spoiled cell. A removed cell shows as missing.
+SPARE_FAULTS = connected:connected moved:moved removed:missing untied:untied touchable:dont_touch
+check-spares-bad:
+	mkdir -p $(CHECKS_DIR)
+	for pair in $(SPARE_FAULTS); do \
+	  fault=$${pair%%:*}; kind=$${pair##*:}; copy=$(CHECKS_DIR)/spares_$$fault; \
+	  FTNR_DB=$(CHECK_DB) FTNR_DB_OUT=$$copy.odb FTNR_SPARE_FAULT=$$fault \
+	    $(SPARE_OPENROAD) tests/cases/spares_bad.tcl > $$copy.make.log 2>&1 || { cat $$copy.make.log; exit 1; }; \
+	  victim=$$(sed -n 's/^spare fault: \([^ /]*\).*/\1/p' $$copy.make.log); \
+	  test -n "$$victim" || { echo "$$fault: no spoiled cell named"; exit 1; }; \
+	  ! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-spares CHECK_DB=$$copy.odb \
+	    > $$copy.log 2>&1 || { echo "$$fault: check-spares passed"; exit 1; }; \
+	  echo "$$fault:"; grep "^check-spares: FAIL $$kind .*$$victim" $$copy.log || exit 1; \
+	done
+	@echo "check-spares-bad: the spare check failed on every bad input"
