@@ -630,99 +630,117 @@ and its GDS into ``build/handoff/``:
    * - ``ftnr.spef``
      - extracted parasitics, one file for SS, TT and FF, since ASAP7 has
        one set of RC rules
-   * - ``ftnr_func.sdc``, ``ftnr_shift.sdc``
-     - the block's constraints as signed off, flattened into one file per
-       mode, for flat timing of the block inside the chip
+   * - ``ftnr_func_ss.sdc``, ``ftnr_func_ff.sdc``,
+       ``ftnr_shift_ss.sdc``, ``ftnr_shift_ff.sdc``
+     - the block's constraints as signed off, one file per mode and corner,
+       with every value resolved to a number
    * - ``pins.csv``, ``macros.csv``
      - pin order and macro placement, as in the tables of the section Pins
    * - ``liberty_check.txt``
-     - the Liberty models against the block's own timing of the same port
-       paths
+     - the Liberty models, with the derates below, against the block's own
+       timing of the same port paths
+   * - ``sdc_check.txt``
+     - the port slacks of the hand-off SDCs against those of the sign-off
    * - ``README.txt``
      - the list of views with their sizes and these caveats
 
-The flattened constraints still source the sign-off tool's SDC library
-(``/opt/signoff/sdc.tcl``) by absolute path for ``at_mean_arrival``, which
-returns ``-clock`` with ``-reference_pin`` set to the clock pin of the
-register nearest the mean arrival. A chip flow without that library must
-replace each such reference by the same ``-reference_pin`` or by an
-equivalent clock latency.
+Timing models
+~~~~~~~~~~~~~
 
-Caveats of the Liberty models:
+The models carry no derate, because ``write_timing_model`` leaves
+``set_timing_derate`` out. A model written with the sign-off derates is
+identical to one written without them, which ``liberty_check.txt`` shows
+again on every hand-off. The chip must therefore apply the following to
+each instance of the block, in place of its own derates on those cells.
+The clock pin uncertainty comes on top of the chip's own uncertainty of
+that clock.
+
+.. list-table:: Derates of the block's instances at chip level
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - corner
+     - clock-to-output, late and early (cell delay)
+     - setup and hold, ``clk`` pin (ps)
+     - setup and hold, ``hclk`` pin (ps)
+     - SDC commands
+   * - SS
+     - 1.07 and 0.90
+     - 50 and 30
+     - 45 and 20
+     - ``set_timing_derate -cell_delay`` on the instance,
+       ``set_clock_uncertainty`` on its pins
+   * - FF
+     - 1.07 and 0.90
+     - 30 and 20
+     - 25 and 12
+     - as at SS
+
+A multiplying derate can't stand for the setup and hold arcs. Each is a
+difference of the data delay and the clock latency inside the block and
+is often negative, while sign-off derates both parts apart. The block's
+5% takes 0.05 of their sum, which is why a fixed uncertainty per clock
+pin replaces it. The early derate lies below 0.95 because each output has
+one clock-to-output arc, the late one, which also serves the early
+analysis. ``make handoff-check`` applies exactly these figures to the
+models and compares one bit of every bus and every single-bit port but
+the clocks and ``scan_en`` (the scan ports for hold, the only check they
+have in the functional mode) at SS and FF. No arc may come out better for
+the chip than the block's sign-off timing by more than 1 ps. The margin
+that each corner leaves is the last line of its part of
+``liberty_check.txt``.
+
+Further caveats:
 
 - Each corner is written in a session of its own with only that corner's
   libraries loaded, because with several corners loaded the fast view took
   the slow clock-to-output.
-- The models carry no derate. The chip applies its OCV derate to the block
-  as to any other cell. The block's own sign-off took 5%, and 10% on the
-  SRAMs.
-- The models have no driving cell at the inputs and no load at the outputs.
-  The chip supplies its own.
+- The models were written without a driving cell at any input and without
+  a load at the outputs. The chip supplies its own. In particular, the
+  arcs start at the clock pin itself. The chip's clock driver, its net and
+  the slew that they give at the pin add to every arc, as they do in the
+  chip's timing of any cell. The block's sign-off took a
+  ``BUFx2_ASAP7_75t_R`` there.
 - Setup and hold are scalar constraints against the clock at the block's
-  pin. Each output has one clock-to-output arc, the late one, which also
-  serves the early analysis.
+  pin and do not follow the slew at a data pin.
 - The insertion delay of ``clk`` and ``hclk`` is given as min and max clock
   tree path arcs. The models must be used with propagated clocks, because
   with ideal clocks these arcs are taken off every arc.
-- No arc depends on the slew at a clock pin. A slower clock edge at the
-  chip delays the block's tree a little more than the models show.
 
-.. list-table:: Liberty models against the block's sign-off timing of the same port, hand-off views of 734e5e0 (ps)
-   :header-rows: 1
-   :widths: 16 8 24 26 26
+Constraints
+~~~~~~~~~~~
 
-   * - port
-     - corner
-     - check
-     - model against sign-off
-     - against sign-off without derates
-   * - ``smp_i[0]``
-     - SS
-     - setup / hold
-     - 7.4 pessimistic / 64.3 optimistic
-     - 34.0 pessimistic / 37.4 optimistic
-   * - ``ahb_hwdata[0]``
-     - SS
-     - setup / hold
-     - 7.2 optimistic / 48.4 optimistic
-     - 27.2 pessimistic / 30.5 optimistic
-   * - ``llr_i[0]``
-     - SS
-     - clock-to-output max / min
-     - 71.4 optimistic / 3.6 earlier
-     - 46.2 optimistic / 27.6 earlier
-   * - ``ahb_hrdata[0]``
-     - SS
-     - clock-to-output max / min
-     - 55.4 optimistic / 5.7 earlier
-     - 36.9 optimistic / 23.3 earlier
-   * - ``smp_i[0]``
-     - FF
-     - setup / hold
-     - 2.3 optimistic / 29.1 optimistic
-     - 12.7 pessimistic / 13.9 optimistic
-   * - ``ahb_hwdata[0]``
-     - FF
-     - setup / hold
-     - 7.9 optimistic / 22.5 optimistic
-     - 10.8 pessimistic / 11.9 optimistic
-   * - ``llr_i[0]``
-     - FF
-     - clock-to-output max / min
-     - 32.9 optimistic / 4.9 later
-     - 18.5 optimistic / 9.0 earlier
-   * - ``ahb_hrdata[0]``
-     - FF
-     - clock-to-output max / min
-     - 25.7 optimistic / 0.6 later
-     - 15.4 optimistic / 9.3 earlier
+The sign-off constraints count every port budget from the clock arrival at
+the register nearest the mean arrival of its clock, through a procedure of
+the sign-off tool. The hand-off SDCs are written from a session that reads
+the sign-off constraints on the signed-off database with the sign-off
+run's parasitics and libraries. Every command is written again as the
+timer took it, with its objects by name and its values as numbers, and
+with the comments of the project's own files. A port delay with a
+reference register becomes a plain delay on the clock. An input delay
+gets the late arrival at that register added for its maximum and the early
+one for its minimum, and an output delay gets them taken off. Because the
+arrival differs between the corners, there is one file per mode and
+corner. Each file names the database, the parasitics and the commit that
+it was resolved from in its first lines. It sources no file and sets the
+clocks propagated itself.
 
-Each figure is the larger difference of the rising and the falling edge.
-An early output arrival that is later in the model than in the timing it
-is compared with makes the chip's hold check at the receiver optimistic.
-On the model's own basis, without derates, driving cell or load, the
-models match the flat timing to 0.01 ps, except that the single
-clock-to-output arc is up to 16.3 ps (SS) and 8.6 ps (FF) later than the
-early arrival at the outputs. Most of the difference against sign-off is
-the derates and the driving cell at the clock pin, which the chip replaces
-with its own.
+``make handoff-sdc-check`` reads each file in a mount namespace of its
+own, in which ``/opt/signoff`` is hidden, on the same database, parasitics
+and libraries. It fails when a file sources anything or names ``/opt``,
+when it reads with a message, or when a port's worst setup or hold slack
+differs by more than 0.01 ps from the slack of the sign-off constraints.
+The files carry values to 0.1 fs and the sign-off run's slacks to 1 fs, so
+a larger difference means a changed constraint and not rounding. The same
+make target compares the slacks of every output port with those of the
+sign-off run itself, and every other constraint as the timer holds it with
+that of the sign-off constraints. ``sdc_check.txt`` gives the figures.
+Sign-off extracts its own parasitics, with its own via resistances, and
+the reference arrivals are taken on those. With ``ftnr.spef`` the port
+slacks have not been compared.
+
+The sign-off libraries differ from the platform's in one respect. The clock
+gate cells lose their ``when`` conditions, which in the shift mode, with
+``scan_en`` at 1, move the ``hclk`` tree by a few ps. A chip flow with the
+platform's libraries sees port slacks on ``hclk`` in the shift mode that
+differ from sign-off by that much.

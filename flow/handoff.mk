@@ -21,18 +21,39 @@ HANDOFF_STA      = timeout 600 sta -exit -no_init -no_splash -threads $(HANDOFF_
 # Layers that the abstract must obstruct over the whole core
 HANDOFF_OBS_LAYERS = M1 M2 M3 M4 M5 M6 M7
 
-# Ports whose model arcs are compared with the flat timing
-HANDOFF_CHECK_INPUTS  = smp_i[0] ahb_hwdata[0]
-HANDOFF_CHECK_OUTPUTS = llr_i[0] ahb_hrdata[0]
+# Ports whose model arcs are compared with the flat timing: one bit of every
+# bus and every single-bit port but the clocks and scan_en, which the
+# functional mode holds at 0. The scan ports are timed for hold alone in
+# that mode. Bit 0 of ahb_htrans is not read.
+HANDOFF_CHECK_INPUTS  = smp_valid smp_sof smp_i[0] smp_q[0] rst_n ahb_hsel ahb_haddr[0] ahb_htrans[1] ahb_hwrite \
+	ahb_hsize[0] ahb_hwdata[0] ahb_hready hrst_n scan_in[0]
+HANDOFF_CHECK_OUTPUTS = llr_valid llr_sof llr_i[0] llr_q[0] ahb_hreadyout ahb_hresp ahb_hrdata[0] scan_out[0]
+HANDOFF_HOLD_ONLY     = scan_in[0] scan_out[0]
+HANDOFF_CLOCK_PORTS   = clk hclk
 HANDOFF_TOLERANCE     = 1.0
 
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,ftnr.gds gds_macros.txt ftnr.lef ftnr.v ftnr_physical.v \
-	ftnr_ss.lib ftnr_tt.lib ftnr_ff.lib ftnr.spef ftnr_func.sdc ftnr_shift.sdc pins.csv macros.csv \
-	liberty_check.txt)
+# Arcs compared between the models written with and without the derates
+HANDOFF_DERATE_ARCS = llr_i[0] rising_edge smp_i[0] setup_rising smp_i[0] hold_rising
 
-.PHONY: handoff handoff-check handoff-inputs handoff-bad-inputs
-.PRECIOUS: $(HANDOFF_WORK)/flat_%_model.txt $(HANDOFF_WORK)/flat_%_signoff.txt $(HANDOFF_WORK)/flat_%_nominal.txt \
-	$(HANDOFF_WORK)/liberty_%.txt
+# Derates that the chip applies to the block's instances, as given in the
+# integration notes: late and early cell delay derates on the models' arcs,
+# then a setup and a hold uncertainty in ps at each clock pin.
+HANDOFF_CHIP_DERATES_ss = 1.07 0.90
+HANDOFF_CHIP_MARGINS_ss = clk 50 30 hclk 45 20
+HANDOFF_CHIP_DERATES_ff = 1.07 0.90
+HANDOFF_CHIP_MARGINS_ff = clk 30 20 hclk 25 12
+
+# Sign-off run of the same database, read only
+HANDOFF_SIGNOFF ?= build/signoff/full
+
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,ftnr.gds gds_macros.txt ftnr.lef ftnr.v ftnr_physical.v \
+	ftnr_ss.lib ftnr_tt.lib ftnr_ff.lib ftnr.spef $(HANDOFF_SDC_VIEWS) pins.csv macros.csv \
+	liberty_check.txt sdc_check.txt)
+
+.PHONY: handoff handoff-check handoff-sdc-check handoff-inputs handoff-bad-inputs handoff-bad-sdc
+.PRECIOUS: $(HANDOFF_WORK)/flat_%_model.txt $(HANDOFF_WORK)/flat_%_signoff.txt $(HANDOFF_WORK)/derates_%.txt \
+	$(HANDOFF_WORK)/liberty_%.txt $(HANDOFF_WORK)/sdc_%_signoff_slacks.txt $(HANDOFF_WORK)/sdc_%_signoff_read.sdc \
+	$(HANDOFF_WORK)/sdc_%_check.txt
 
 handoff: handoff-inputs $(HANDOFF_DIR)/README.txt
 handoff-check: handoff-inputs $(HANDOFF_DIR)/liberty_check.txt
@@ -96,18 +117,69 @@ $(HANDOFF_DIR)/ftnr.spef: $(HANDOFF_PARA)
 	mv $@.tmp $@
 
 # CONSTRAINTS
-$(HANDOFF_DIR)/ftnr_%.sdc: constraints/ftnr_%.sdc flow/handoff/flatten_sdc.py $(HANDOFF_SDC)
-	mkdir -p $(HANDOFF_DIR)
-	$(HANDOFF_PYTHON) flow/handoff/flatten_sdc.py $< > $@.tmp
+# Each mode's SDC is read on the database at each sign-off corner with the
+# sign-off run's parasitics, and written again with every object and value
+# resolved, the port budgets' reference arrivals included. The same session
+# gives the port slacks of the sign-off SDC and the constraints as the timer
+# holds them.
+HANDOFF_MODES   = func shift
+HANDOFF_CORNERS = ss ff
+HANDOFF_SDC_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),ftnr_$(mode)_$(corner).sdc))
+HANDOFF_SIGNOFF_CORNER_ss = SS
+HANDOFF_SIGNOFF_CORNER_ff = FF
+HANDOFF_SDC_TOLERANCE = 0.01
+space := $(subst ,, )
+HANDOFF_COMMIT := $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain),$(space)with uncommitted changes)
+handoff_mode   = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
+
+$(HANDOFF_DIR)/ftnr_%.sdc $(HANDOFF_WORK)/sdc_%_signoff_slacks.txt $(HANDOFF_WORK)/sdc_%_signoff_read.sdc: \
+		$(HANDOFF_ODB) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl flow/handoff/resolve_sdc.tcl flow/handoff/session.tcl \
+		flow/handoff/load_signoff.tcl
+	$(call handoff_stage,flow/handoff/resolve_sdc.tcl,resolve_sdc_$*,CORNER=$(HANDOFF_LIBRARIES_$(call handoff_corner,$*)) \
+		FTNR_INPUT=$(HANDOFF_ODB) FTNR_SIGNOFF_LIBERTY=$(abspath $(HANDOFF_SIGNOFF))/liberty \
+		FTNR_INPUT_SPEF=$(abspath $(HANDOFF_SIGNOFF))/parasitics/$(HANDOFF_SIGNOFF_CORNER_$(call handoff_corner,$*)).spef \
+		FTNR_SDC=$(abspath constraints/ftnr_$(call handoff_mode,$*).sdc) FTNR_MODE=$(call handoff_mode,$*) \
+		FTNR_CORNER_NAME=$(HANDOFF_SIGNOFF_CORNER_$(call handoff_corner,$*)) FTNR_COMMIT="$(HANDOFF_COMMIT)" \
+		FTNR_RESOLVED=$(abspath $(HANDOFF_DIR)/ftnr_$*.sdc.tmp) \
+		FTNR_SLACKS=$(abspath $(HANDOFF_WORK)/sdc_$*_signoff_slacks.txt) \
+		FTNR_CANONICAL=$(abspath $(HANDOFF_WORK)/sdc_$*_signoff_read.sdc))
+	mv $(HANDOFF_DIR)/ftnr_$*.sdc.tmp $(HANDOFF_DIR)/ftnr_$*.sdc
+
+# HAND-OFF SDC ON ITS OWN
+# The resolved SDC is read in a mount namespace of its own, in which an
+# empty file system hides /opt/signoff, and must give the sign-off run's port
+# slacks. Only root can make the namespace.
+# $(1) mode and corner, $(2) SDC, $(3) name of the outputs
+handoff_sdc_check = ( \
+	! grep -nE '(^|[[:space:];[])source[[:space:]]|/opt' $(2) || { echo "handoff-sdc: FAIL $(2) sources a file or names /opt"; exit 1; }; \
+	test "$$(id -u)" = 0 || { echo "handoff-sdc: FAIL a private mount namespace needs root"; exit 1; }; \
+	mkdir -p $(HANDOFF_WORK); \
+	unshare --mount --propagation private sh -c 'mount -t tmpfs none /opt/signoff && exec "$$0" "$$@"' \
+		$(HANDOFF_ORFS) run RUN_SCRIPT=$(abspath flow/handoff/check_sdc.tcl) RUN_LOG_NAME_STEM=$(3) \
+		CORNER=$(HANDOFF_LIBRARIES_$(call handoff_corner,$(1))) FTNR_INPUT=$(HANDOFF_ODB) \
+		FTNR_SIGNOFF_LIBERTY=$(abspath $(HANDOFF_SIGNOFF))/liberty \
+		FTNR_INPUT_SPEF=$(abspath $(HANDOFF_SIGNOFF))/parasitics/$(HANDOFF_SIGNOFF_CORNER_$(call handoff_corner,$(1))).spef \
+		FTNR_SDC=$(abspath $(2)) FTNR_SDC_LOG=$(abspath $(HANDOFF_WORK)/$(3)_read.log) FTNR_HIDDEN=/opt/signoff/sdc.tcl \
+		FTNR_SLACKS=$(abspath $(HANDOFF_WORK)/$(3)_slacks.txt) FTNR_CANONICAL=$(abspath $(HANDOFF_WORK)/$(3)_read.sdc) \
+		> $(HANDOFF_WORK)/$(3).log 2>&1 || { grep -h "handoff-sdc\|Error" $(HANDOFF_WORK)/$(3).log; exit 1; }; \
+	$(HANDOFF_PYTHON) flow/handoff/compare_sdc.py $(2) $(HANDOFF_WORK)/sdc_$(1)_signoff_slacks.txt \
+		$(HANDOFF_WORK)/$(3)_slacks.txt $(HANDOFF_WORK)/sdc_$(1)_signoff_read.sdc $(HANDOFF_WORK)/$(3)_read.sdc \
+		$(HANDOFF_SIGNOFF)/timing/$(call handoff_mode,$(1))/$(HANDOFF_SIGNOFF_CORNER_$(call handoff_corner,$(1)))/sta.tsv \
+		$(HANDOFF_SDC_TOLERANCE) $(HANDOFF_WORK)/$(3).txt )
+
+$(HANDOFF_WORK)/sdc_%_check.txt: $(HANDOFF_DIR)/ftnr_%.sdc $(HANDOFF_WORK)/sdc_%_signoff_slacks.txt \
+		flow/handoff/check_sdc.tcl flow/handoff/session.tcl flow/handoff/read_constraints.tcl flow/handoff/compare_sdc.py \
+		flow/handoff/load_signoff.tcl
+	$(call handoff_sdc_check,$*,$(HANDOFF_DIR)/ftnr_$*.sdc,sdc_$*_check)
+
+$(HANDOFF_DIR)/sdc_check.txt: $(foreach view,$(HANDOFF_SDC_VIEWS),$(HANDOFF_WORK)/sdc_$(view:ftnr_%.sdc=%)_check.txt)
+	{ echo "Hand-off SDCs read without /opt/signoff on $(HANDOFF_DB) with the parasitics of $(HANDOFF_SIGNOFF)"; \
+	  echo "Written by flow/handoff/compare_sdc.py; the slacks by flow/handoff/resolve_sdc.tcl and check_sdc.tcl."; \
+	  echo; for file in $^; do cat $$file; echo; done; } > $@.tmp
 	mv $@.tmp $@
 
-# The shift constraints are read on the database once, at SS, as the
-# functional ones are by the flat timing below.
-$(HANDOFF_WORK)/sdc_shift.log: $(HANDOFF_ODB) $(HANDOFF_DIR)/ftnr_shift.sdc flow/handoff/shift_constraints.tcl \
-		flow/handoff/read_constraints.tcl flow/load.tcl
-	$(call handoff_stage,flow/handoff/shift_constraints.tcl,shift_constraints,CORNER=WC FTNR_INPUT=$(HANDOFF_ODB) \
-		FTNR_SDC=$(abspath $(HANDOFF_DIR)/ftnr_shift.sdc) FTNR_SDC_LOG=$(abspath $@.tmp))
-	mv $@.tmp $@
+handoff-sdc-check: handoff-inputs $(HANDOFF_DIR)/sdc_check.txt
 
 # TIMING MODELS
 # One session per corner, with only that corner's libraries loaded, because
@@ -117,47 +189,53 @@ HANDOFF_LIBRARIES_tt = TC
 HANDOFF_LIBRARIES_ff = BC
 HANDOFF_CHECK_PORTS = FTNR_CHECK_INPUTS="$(HANDOFF_CHECK_INPUTS)" FTNR_CHECK_OUTPUTS="$(HANDOFF_CHECK_OUTPUTS)"
 
-$(HANDOFF_DIR)/ftnr_%.lib $(HANDOFF_WORK)/flat_%_model.txt: $(HANDOFF_ODB) $(HANDOFF_PARA) flow/handoff/timing_model.tcl \
-		flow/handoff/port_figures.tcl flow/load.tcl $(HANDOFF_SDC)
+$(HANDOFF_DIR)/ftnr_%.lib $(HANDOFF_WORK)/flat_%_model.txt $(HANDOFF_WORK)/derates_%.txt: $(HANDOFF_ODB) $(HANDOFF_PARA) \
+		flow/handoff/timing_model.tcl flow/handoff/port_figures.tcl flow/load.tcl $(HANDOFF_SDC)
 	rm -f $(HANDOFF_DIR)/ftnr_$*.lib
 	$(call handoff_stage,flow/handoff/timing_model.tcl,timing_model_$*,CORNER=$(HANDOFF_LIBRARIES_$*) \
 		FTNR_INPUT=$(HANDOFF_ODB) FTNR_INPUT_SPEF=$(HANDOFF_PARA) FTNR_SDC=$(abspath constraints/ftnr_func.sdc) \
 		FTNR_LIBRARY=ftnr_$* FTNR_LIB=$(abspath $(HANDOFF_DIR)/ftnr_$*.lib.tmp) \
+		FTNR_NOMINAL_LIB=$(abspath $(HANDOFF_WORK)/ftnr_$*_without_derates.lib) \
+		FTNR_DERATE_ARCS="$(HANDOFF_DERATE_ARCS)" FTNR_DERATE_REPORT=$(abspath $(HANDOFF_WORK)/derates_$*.txt) \
 		FTNR_FIGURES=$(abspath $(HANDOFF_WORK)/flat_$*_model.txt) $(HANDOFF_CHECK_PORTS))
+	grep -q identical $(HANDOFF_WORK)/derates_$*.txt
 	mv $(HANDOFF_DIR)/ftnr_$*.lib.tmp $(HANDOFF_DIR)/ftnr_$*.lib
 
 # LIBERTY MODELS AGAINST FLAT TIMING
 # The flat sign-off figures come from a session of their own, which reads
-# the flattened functional SDC as it is.
-$(HANDOFF_WORK)/flat_%_signoff.txt $(HANDOFF_WORK)/flat_%_nominal.txt: $(HANDOFF_ODB) $(HANDOFF_PARA) $(HANDOFF_DIR)/ftnr_func.sdc \
+# the sign-off constraints with the clock ports' driving cells left out.
+$(HANDOFF_WORK)/flat_%_signoff.txt: $(HANDOFF_ODB) $(HANDOFF_PARA) $(HANDOFF_SDC) \
 		flow/handoff/flat_timing.tcl flow/handoff/port_figures.tcl flow/handoff/read_constraints.tcl flow/load.tcl
 	$(call handoff_stage,flow/handoff/flat_timing.tcl,flat_timing_$*,CORNER=$(HANDOFF_LIBRARIES_$*) \
-		FTNR_INPUT=$(HANDOFF_ODB) FTNR_INPUT_SPEF=$(HANDOFF_PARA) FTNR_SDC=$(abspath $(HANDOFF_DIR)/ftnr_func.sdc) \
-		FTNR_SDC_LOG=$(abspath $(HANDOFF_WORK)/sdc_func_$*.log) \
-		FTNR_FIGURES=$(abspath $@.tmp) FTNR_NOMINAL_FIGURES=$(abspath $(HANDOFF_WORK)/flat_$*_nominal.txt) \
-		FTNR_PATHS=$(abspath $(HANDOFF_WORK)/flat_$*_paths.txt) $(HANDOFF_CHECK_PORTS))
+		FTNR_INPUT=$(HANDOFF_ODB) FTNR_INPUT_SPEF=$(HANDOFF_PARA) FTNR_SDC=$(abspath constraints/ftnr_func.sdc) \
+		FTNR_SDC_LOG=$(abspath $(HANDOFF_WORK)/sdc_func_$*.log) FTNR_CLOCK_PORTS="$(HANDOFF_CLOCK_PORTS)" \
+		FTNR_FIGURES=$(abspath $@.tmp) $(HANDOFF_CHECK_PORTS))
 	mv $@.tmp $@
 
 # $(1) corner, $(2) Liberty view, $(3) report
 handoff_liberty_check = FTNR_CORNER=$(1) FTNR_LIB=$(2) FTNR_REPORT=$(3) FTNR_WORK=$(HANDOFF_WORK) \
 	FTNR_TOLERANCE=$(HANDOFF_TOLERANCE) FTNR_MODEL_FIGURES=$(HANDOFF_WORK)/flat_$(1)_model.txt \
-	FTNR_SIGNOFF_FIGURES=$(HANDOFF_WORK)/flat_$(1)_signoff.txt FTNR_NOMINAL_FIGURES=$(HANDOFF_WORK)/flat_$(1)_nominal.txt \
+	FTNR_SIGNOFF_FIGURES=$(HANDOFF_WORK)/flat_$(1)_signoff.txt FTNR_HOLD_ONLY="$(HANDOFF_HOLD_ONLY)" \
+	FTNR_CHIP_DERATES="$(HANDOFF_CHIP_DERATES_$(1))" FTNR_CHIP_MARGINS="$(HANDOFF_CHIP_MARGINS_$(1))" \
 	$(HANDOFF_STA) flow/handoff/liberty_check.tcl
 
 $(HANDOFF_WORK)/liberty_%.txt: $(HANDOFF_DIR)/ftnr_%.lib $(HANDOFF_WORK)/flat_%_model.txt \
-		$(HANDOFF_WORK)/flat_%_signoff.txt $(HANDOFF_WORK)/flat_%_nominal.txt flow/handoff/liberty_check.tcl
+		$(HANDOFF_WORK)/flat_%_signoff.txt flow/handoff/liberty_check.tcl
 	$(call handoff_liberty_check,$*,$(HANDOFF_DIR)/ftnr_$*.lib,$@.tmp) > $(HANDOFF_WORK)/liberty_$*.log 2>&1 \
 		|| { tail -5 $(HANDOFF_WORK)/liberty_$*.log; exit 1; }
 	mv $@.tmp $@
 
-$(HANDOFF_DIR)/liberty_check.txt: $(HANDOFF_WORK)/liberty_ss.txt $(HANDOFF_WORK)/liberty_ff.txt
-	{ echo "Liberty models against the flat timing of $(notdir $(HANDOFF_DB)) with $(notdir $(HANDOFF_SPEF))"; \
+$(HANDOFF_DIR)/liberty_check.txt: $(HANDOFF_WORK)/liberty_ss.txt $(HANDOFF_WORK)/liberty_ff.txt \
+		$(HANDOFF_WORK)/derates_ss.txt $(HANDOFF_WORK)/derates_ff.txt
+	{ echo "Liberty models against the flat timing of $(HANDOFF_DB) with $(HANDOFF_SPEF)"; \
 	  echo "Written by flow/handoff/liberty_check.tcl; the flat figures by flow/handoff/flat_timing.tcl."; \
-	  echo; cat $^; } > $@.tmp
+	  echo; for corner in ss ff; do echo "Models written at $$corner with and without the sign-off derates:"; \
+	  cat $(HANDOFF_WORK)/derates_$$corner.txt; echo; done; \
+	  cat $(HANDOFF_WORK)/liberty_ss.txt $(HANDOFF_WORK)/liberty_ff.txt; } > $@.tmp
 	mv $@.tmp $@
 
 # CONTENTS
-$(HANDOFF_DIR)/README.txt: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/lef.txt $(HANDOFF_WORK)/views.txt $(HANDOFF_WORK)/sdc_shift.log \
+$(HANDOFF_DIR)/README.txt: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/lef.txt $(HANDOFF_WORK)/views.txt \
 		flow/handoff/readme.py
 	$(HANDOFF_PYTHON) flow/handoff/readme.py $(HANDOFF_DIR) $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_GDS) > $@.tmp
 	mv $@.tmp $@
@@ -165,10 +243,10 @@ $(HANDOFF_DIR)/README.txt: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/lef.txt $(HANDOFF_WO
 
 # BAD INPUTS
 # Each check of the hand-off must fail on a bad input with its own FAIL line:
-# the TT view judged against the SS timing, an abstract without its M3
-# obstruction, a withdrawn macro listed as placed, an SDC that sources a file
-# by a path that the flattener can't resolve, and a flattened SDC with a
-# constraint on a port that the block does not have.
+# the TT view judged against the SS timing, the SS view with its tightest arc
+# 5 ps optimistic, an abstract without its M3 obstruction, a withdrawn macro
+# listed as placed, and hand-off SDCs that source a file, that have one port
+# delay 5 ps off, and that constrain a port that the block does not have.
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
 # $(1) command, $(2) check, $(3) log name
 define handoff_expect_failure
@@ -179,6 +257,9 @@ endef
 handoff-bad-inputs: $(HANDOFF_DIR)/README.txt
 	mkdir -p $(HANDOFF_BAD)
 	$(call handoff_expect_failure,$(call handoff_liberty_check,ss,$(HANDOFF_DIR)/ftnr_tt.lib,$(HANDOFF_BAD)/liberty.txt),liberty,liberty)
+	$(HANDOFF_PYTHON) tests/cases/liberty_optimistic_arc.py $(HANDOFF_DIR)/ftnr_ss.lib $(HANDOFF_WORK)/liberty_ss.txt \
+		$(HANDOFF_BAD)/ftnr_ss_optimistic.lib
+	$(call handoff_expect_failure,$(call handoff_liberty_check,ss,$(HANDOFF_BAD)/ftnr_ss_optimistic.lib,$(HANDOFF_BAD)/optimistic.txt),liberty,optimistic)
 	awk '/^ *OBS/ { inside = 1 } inside && /LAYER/ { skip = ($$2 == "M3") } !skip' $(HANDOFF_DIR)/ftnr.lef \
 		> $(HANDOFF_BAD)/no_m3.lef
 	$(call handoff_expect_failure,$(HANDOFF_PYTHON) flow/handoff/check_lef.py $(HANDOFF_BAD)/no_m3.lef \
@@ -186,10 +267,14 @@ handoff-bad-inputs: $(HANDOFF_DIR)/README.txt
 	{ cat $(HANDOFF_DIR)/macros.csv; echo "u_win4_i/u_macro,fakeram_256x128,0,0,R0"; } > $(HANDOFF_BAD)/withdrawn.csv
 	$(call handoff_expect_failure,$(HANDOFF_PYTHON) flow/handoff/check_gds.py $(HANDOFF_LAYOUT) \
 		$(HANDOFF_BAD)/withdrawn.csv $(HANDOFF_BAD)/gds.txt,gds,gds)
-	printf 'source $$::env(FTNR_ROOT)/constraints/ftnr_ports.sdc\n' > $(HANDOFF_BAD)/sourced.sdc
-	$(call handoff_expect_failure,$(HANDOFF_PYTHON) flow/handoff/flatten_sdc.py $(HANDOFF_BAD)/sourced.sdc,sdc,flatten)
-	{ cat $(HANDOFF_DIR)/ftnr_shift.sdc; echo 'set_false_path -to [get_ports scan_spare]'; } > $(HANDOFF_BAD)/unmatched.sdc
-	$(call handoff_expect_failure,$(HANDOFF_ORFS) run RUN_SCRIPT=$(abspath flow/handoff/shift_constraints.tcl) \
-		RUN_LOG_NAME_STEM=bad_shift_constraints CORNER=WC FTNR_INPUT=$(HANDOFF_ODB) \
-		FTNR_SDC=$(abspath $(HANDOFF_BAD)/unmatched.sdc) FTNR_SDC_LOG=$(abspath $(HANDOFF_BAD)/unmatched_read.log),sdc,unmatched)
+	$(MAKE) --no-print-directory handoff-bad-sdc
+
+handoff-bad-sdc: $(HANDOFF_WORK)/sdc_func_ss_check.txt $(HANDOFF_WORK)/sdc_shift_ss_check.txt
+	mkdir -p $(HANDOFF_BAD)
+	{ cat $(HANDOFF_DIR)/ftnr_func_ss.sdc; echo 'source /opt/signoff/sdc.tcl'; } > $(HANDOFF_BAD)/ftnr_func_ss_sourced.sdc
+	$(call handoff_expect_failure,$(call handoff_sdc_check,func_ss,$(HANDOFF_BAD)/ftnr_func_ss_sourced.sdc,bad_sdc_sourced),sdc,sdc_sourced)
+	$(HANDOFF_PYTHON) tests/cases/sdc_port_delay_moved.py $(HANDOFF_DIR)/ftnr_func_ss.sdc $(HANDOFF_BAD)/ftnr_func_ss_moved.sdc
+	$(call handoff_expect_failure,$(call handoff_sdc_check,func_ss,$(HANDOFF_BAD)/ftnr_func_ss_moved.sdc,bad_sdc_moved),sdc,sdc_moved)
+	{ cat $(HANDOFF_DIR)/ftnr_shift_ss.sdc; echo 'set_false_path -to [get_ports scan_spare]'; } > $(HANDOFF_BAD)/ftnr_shift_ss_unmatched.sdc
+	$(call handoff_expect_failure,$(call handoff_sdc_check,shift_ss,$(HANDOFF_BAD)/ftnr_shift_ss_unmatched.sdc,bad_sdc_unmatched),sdc,sdc_unmatched)
 	@echo "handoff-bad-inputs: every check failed on its bad input"

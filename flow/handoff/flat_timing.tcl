@@ -1,19 +1,25 @@
 source $::env(FTNR_ROOT)/flow/load.tcl
 read_db $::env(FTNR_INPUT)
 read_spef $::env(FTNR_INPUT_SPEF)
+
+# SIGN-OFF CONSTRAINTS WITHOUT THE CLOCK DRIVERS
+# The clock ports lose their driving cell, as in the session that writes the
+# models, so that both sides start the clock at the block's pin. The data
+# inputs keep theirs, and the outputs their loads.
+rename ::set_driving_cell ::sdc_set_driving_cell
+proc ::set_driving_cell {args} {
+    set objects [lindex $args end]
+    set clocks [get_ports $::env(FTNR_CLOCK_PORTS)]
+    set kept [lmap port [get_ports $objects] {
+        if {$port in $clocks} continue
+        set port
+    }]
+    ::sdc_set_driving_cell {*}[lrange $args 0 end-1] $kept
+}
 source $::env(FTNR_ROOT)/flow/handoff/read_constraints.tcl
 
 # FLAT FIGURES OF THE CHECKED PORTS
 source $::env(FTNR_ROOT)/flow/handoff/port_figures.tcl
-file delete $::env(FTNR_FIGURES) $::env(FTNR_NOMINAL_FIGURES)
+file delete $::env(FTNR_FIGURES)
 write_figures $::env(FTNR_FIGURES) signoff
 puts [exec cat $::env(FTNR_FIGURES)]
-report_checks -from [get_ports $::env(FTNR_CHECK_INPUTS)] -path_delay min_max -format full_clock_expanded \
-    -fields {cap slew} -digits 2 > $::env(FTNR_PATHS)
-report_checks -to [get_ports $::env(FTNR_CHECK_OUTPUTS)] -path_delay min_max -format full_clock_expanded \
-    -fields {cap slew} -digits 2 >> $::env(FTNR_PATHS)
-
-# The same without derates, to tell their share of the difference from that
-# of the driving cells and loads.
-unset_timing_derate
-write_figures $::env(FTNR_NOMINAL_FIGURES) nominal

@@ -4,7 +4,8 @@
 # clock latency, plus the check. An output gets its arrival after the clock
 # edge at the clock port. Every figure is in ps, for a rising and a falling
 # port, and a line reads: basis, input or output, port, check, edge, value,
-# clock, endpoint or load in fF.
+# clock, endpoint or load in fF. A check that has no path in this mode gets
+# the value "untimed".
 proc input_figures {port} {
     set figures {}
     foreach {check side} {setup max hold min} {
@@ -23,7 +24,7 @@ proc input_figures {port} {
                 }
             }
             if {$worst eq ""} {
-                error "no $check path from $port"
+                set worst {untimed - -}
             }
             dict set figures $check $edge $worst
         }
@@ -45,12 +46,19 @@ proc output_figures {port} {
                 }
             }
             if {$worst eq ""} {
-                error "no $side path to $port"
+                set worst {untimed -}
             }
             dict set figures $check $edge $worst
         }
     }
     return $figures
+}
+
+proc figure {value} {
+    if {$value eq "untimed"} {
+        return $value
+    }
+    return [format %.2f $value]
 }
 
 proc write_figures {file basis} {
@@ -59,7 +67,7 @@ proc write_figures {file basis} {
         dict for {check edges} [input_figures $port] {
             dict for {edge worst} $edges {
                 lassign $worst value clock endpoint
-                puts $out [format "%s input %s %s %s %.2f %s %s" $basis $port $check $edge $value $clock $endpoint]
+                puts $out [format "%s input %s %s %s %s %s %s" $basis $port $check $edge [figure $value] $clock $endpoint]
             }
         }
     }
@@ -68,7 +76,7 @@ proc write_figures {file basis} {
         dict for {check edges} [output_figures $port] {
             dict for {edge worst} $edges {
                 lassign $worst value clock
-                puts $out [format "%s output %s %s %s %.2f %s %.2f" $basis $port $check $edge $value $clock $load]
+                puts $out [format "%s output %s %s %s %s %s %.2f" $basis $port $check $edge [figure $value] $clock $load]
             }
         }
     }

@@ -1,5 +1,5 @@
-# FLATTENED CONSTRAINTS
-# The flattened SDC must read on the database without a single message.
+# CONSTRAINTS AS READ
+# The SDC must read on the database without a single message.
 set ::clock_tree_built 1
 tee -quiet -file $::env(FTNR_SDC_LOG) [list read_sdc $::env(FTNR_SDC)]
 set messages [regexp -all -line -inline {^.*(?:WARNING|ERROR).*$} [exec cat $::env(FTNR_SDC_LOG)]]

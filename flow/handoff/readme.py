@@ -49,21 +49,15 @@ gds = lines_of("gds_macros.txt")
 pins = rows("pins.csv")
 macros = rows("macros.csv")
 checks = [line for line in lines_of("liberty_check.txt") if line.startswith("handoff-liberty:")]
-optimism = {}
+sdc_checks = [line for line in lines_of("sdc_check.txt") if line.startswith("handoff-sdc:") or "compared" in line]
+chip = {}
 corner = None
-for line in lines_of("liberty_check.txt"):
-    if line.startswith("Corner "):
-        corner = line.split()[1].rstrip(",").upper()
-    elif line.count("|") == 2 and not line.startswith("port"):
-        port, kind, check, edge = line.split("|")[0].split()
-        difference = float(line.split("|")[2].split()[3])
-        late = check in ("setup", "max")
-        early_output = kind == "output" and check == "min"
-        amount = difference if early_output else -difference
-        key = (corner, "late" if late else "early")
-        optimism[key] = max(optimism.get(key, 0.0), amount)
-if not optimism:
-    sys.exit("handoff-readme: FAIL no comparison rows in liberty_check.txt")
+text = " ".join(lines_of("liberty_check.txt"))
+for corner, derates, margins in re.findall(r"Corner (\w+),.*?the derates ([\d.]+ [\d.]+) and the clock pin uncertainties\s+"
+                                           r"((?:\w+ [\d.]+ [\d.]+ ?)+)\.", text):
+    chip[corner.upper()] = (derates.split(), margins.split())
+if set(chip) != {"SS", "FF"}:
+    sys.exit("handoff-readme: FAIL no chip derates for SS and FF in liberty_check.txt")
 edges = {edge: sum(1 for row in pins if row["edge"] == edge) for edge in "NESW"}
 empty_macros = [line.split(":")[0] for line in gds if "EMPTY CELL" in line]
 
@@ -91,16 +85,16 @@ entries += [
     ("ftnr.spef", [f"Extracted parasitics (OpenRCX with the platform's rules), copied from "
                    f"{os.path.basename(parasitics)}. ASAP7 has one set of RC rules, so this one SPEF serves the SS, "
                    "TT and FF corners alike."]),
-    ("ftnr_func.sdc", ["Functional-mode constraints as signed off, the project's files flattened into one with "
-                       "their comments (flow/handoff/flatten_sdc.py). It reads on the database without a message "
-                       "in the flat timing runs at SS and FF."]),
-    ("ftnr_shift.sdc", ["Scan-shift constraints as signed off, flattened the same way. It reads on the database "
-                        "without a message at SS."]),
+    *[(f"ftnr_{mode}_{corner}.sdc", [f"Constraints of the {label} mode at {corner.upper()}, resolved to numbers on the "
+                                      "signed-off database (flow/handoff/resolve_sdc.tcl). They source no file."])
+      for mode, label in (("func", "functional"), ("shift", "scan shift")) for corner in ("ss", "ff")],
     ("pins.csv", [f"Pin order: {len(pins)} signal pins, {edges['N']} north, {edges['E']} east, {edges['S']} south, "
                   f"{edges['W']} west, each with its layer and centre along the edge in um."]),
     ("macros.csv", [f"Macro placement: {len(macros)} macros, each with its master, lower-left corner in um "
                     "and orientation."]),
     ("liberty_check.txt", ["Liberty models at SS and FF against the flat timing of the same port paths."] + checks),
+    ("sdc_check.txt", ["Hand-off SDCs read in a session without the sign-off tool's files, against the sign-off "
+                       "slacks of every port."] + sdc_checks),
 ]
 
 missing = [name for name, _ in entries if not os.path.isfile(path(name))]
@@ -122,23 +116,28 @@ text += [
     "work/ holds the logs and intermediate files of the build and is not part of the views.",
     "",
     "NOTES ON THE TIMING MODELS",
-    "- The models carry no derate. The sign-off constraints apply 5% OCV (10% on the SRAMs), which the chip "
-    "level must apply to the block as to any other cell.",
+    "- The models carry no derate. write_timing_model leaves set_timing_derate out (liberty_check.txt compares "
+    "models written with and without it). The chip applies to each instance of the block, in place of its own "
+    "derates there:",
+] + [f"    {corner}: cell delay derate late {derates[0]} and early {derates[1]} on the model's arcs, and setup and "
+     f"hold uncertainty at the block's clock pins of "
+     + ", ".join(f"{margins[index]} {margins[index + 1]} and {margins[index + 2]} ps" for index in range(0, len(margins), 3))
+     + ", on top of the chip's own."
+     for corner, (derates, margins) in sorted(chip.items(), reverse=True)] + [
     "- The views were written from the functional SDC without its driving cells and output loads, which the chip "
-    "level supplies itself.",
+    "level supplies itself. The clock pins are taken without a driving cell, so the chip's own clock driver and "
+    "its slew come on top of every arc.",
     "- Setup and hold are scalar constraints against the clock at the block's pin. Each output has one "
-    "clock-to-output arc, the late one, which also serves the early analysis at the chip level.",
+    "clock-to-output arc, the late one, which also serves the early analysis, so the early derate is below the "
+    "sign-off's 0.95.",
     "- The clock insertion delay of clk and hclk is given as min and max clock tree path arcs. The chip level "
     "must time the block with propagated clocks, since with ideal clocks these arcs are taken off every arc.",
-    "- No arc depends on the slew at a clock pin, and the models were written with none there. A slower clock "
-    "edge at the chip level delays the block's clock tree a little more than the models show.",
-    "- Against the sign-off timing of the same port paths (liberty_check.txt), the models are optimistic by up to "
-    + ", ".join(f"{optimism.get((corner, side), 0.0):.2f} ps on {side} checks at {corner}"
-                for corner in ("SS", "FF") for side in ("late", "early"))
-    + ". Most of it is the sign-off derates and the clock port's driving cell, which the chip level replaces "
-    "with its own (the nominal columns take the derates off).",
-    "- The port budgets of the SDC count from the mean clock arrival at the block's registers "
-    "(at_mean_arrival), from the sign-off tool's SDC library, which the flattened files source by its "
-    "absolute path.",
+    "- With those derates no compared arc is better for the chip than the block's sign-off timing by more than "
+    "1 ps (liberty_check.txt).",
+    "",
+    "NOTES ON THE CONSTRAINTS",
+    "- Each SDC holds one corner, because the port delays count from the clock arrival at a register of the "
+    "block, which differs between the corners. The clocks are created at the block's own pins, so the files "
+    "time the block alone. In a chip run the chip's own paths take the place of the port delays.",
 ]
 print("\n".join(text))
