@@ -29,12 +29,27 @@ proc clock_input {inst} {
 # CLOCK SINKS
 # Register and SRAM clock pins, as the timer lists them, with the cells that
 # drive them directly. A driver whose net also feeds other tree cells is
-# left out of the balance.
+# left out of the balance. The spare flops have their clock tied low.
+proc tied_low {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
 proc clock_sinks {} {
     global sink_pins
     set sinks {}
     foreach pin [all_registers -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
+        if {[tied_low $iterm]} {
+            if {![string match spare_* [[$iterm getInst] getName]]} {
+                error "clock balance: [pin_name $iterm] is tied and belongs to no spare"
+            }
+            continue
+        }
         lappend sinks $iterm
         set sink_pins($iterm) $pin
     }

@@ -79,10 +79,27 @@ proc driven_loads {iterm} {
 
 # REGISTER CLOCK PINS
 # The timer's own list of register clock pins, the SRAM clk pins among them.
+# The spare flops have their clock tied low and belong to no tree. A tied
+# clock pin on any other register fails.
+proc tied_low {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
 set register_pins [dict create]
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
-    dict set register_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $pin
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[tied_low $iterm]} {
+        if {![string match spare_* [[$iterm getInst] getName]]} { fail "$name is a tied clock pin outside the spares" }
+        incr spare_flops
+        continue
+    }
+    dict set register_pins $name $pin
 }
 
 # TREE TRACE
@@ -242,6 +259,7 @@ proc show {line} {
     puts $out $line
 }
 show "clock tree of $database with $spef"
+show "spare flops left out, their clock tied low: $spare_flops"
 show ""
 show "INSERTION DELAY AND SKEW (ps, rise at the pin from the rising clock edge; gates are the gate clock pins, no sinks)"
 show [format "%-5s %-6s %-9s %5s %6s | %8s %8s %8s %7s | %8s %8s %8s %7s" \

@@ -70,10 +70,27 @@ proc pin_xy {iterm} {
     return [list $x $y]
 }
 
+# The spare flops have their clock tied low and belong to no tree. A tied
+# clock pin on any other register fails.
+proc tied_low {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
 set register_pins [dict create]
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
-    dict set register_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $pin
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[tied_low $iterm]} {
+        if {![string match spare_* [[$iterm getInst] getName]]} { fail "$name is a tied clock pin outside the spares" }
+        incr spare_flops
+        continue
+    }
+    dict set register_pins $name $pin
 }
 
 # TREE WALK
@@ -273,6 +290,7 @@ proc show {line} {
 }
 show "clock tree levels of [file normalize $database]"
 show "parasitics: $parasitics; wire lengths: $wire_source"
+show "spare flops left out, their clock tied low: $spare_flops"
 show ""
 show "LEVELS (cells at each level, arrival is the late rise at SS at the cell inputs in ps, dummies included;"
 show "fanout counts the loads of the cells that drive a net; wire is the nets that the level drives, um)"
