@@ -182,6 +182,118 @@ dict for {name pins} $leaves {
 }
 puts "clock balance: $moved far sinks moved, $added new leaf buffers"
 
+# CLOCK NET SLEW AT TT
+# Sign-off limits the clock pin slew at TT, and on the M3 estimate the
+# leaves read up to 1.4 times lower than after routing. A leaf net whose
+# slowest sink is over the target at TT is split, the far half of its loads
+# going to a copy of its driver at their centre, fed from the driver's own
+# input, so that no branch gains a level. The nets above the leaves are
+# left alone, since the router puts them on M4 to M7 and splitting them
+# raised the insertion delay by 125 ps.
+set typical [sta::find_scene typical]
+set slew_target $::env(FTNR_CLOCK_SLEW_TARGET)
+
+proc typical_slew {pin} {
+    global typical
+    set worst 0.0
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+            set worst [expr {max($worst, [$vertex slew_scenes_string $edge [list $typical] max 0 3])}]
+        }
+    }
+    return $worst
+}
+
+# Clock buffers of the tree, found from the clock ports through buffers,
+# inverters and gates
+proc tree_buffers {} {
+    global clock_buffer
+    set block [ord::get_db_block]
+    set buffers {}
+    set nets {}
+    foreach port {clk hclk} {
+        lappend nets [[$block findBTerm $port] getNet]
+    }
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {![regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} continue
+                set output [output_iterm $inst]
+                if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+                if {[$inst getMaster] eq $clock_buffer} { lappend buffers $inst }
+                lappend next [$output getNet]
+            }
+        }
+        set nets $next
+    }
+    return $buffers
+}
+
+set_propagated_clock [all_clocks]
+set split 0
+for {set round 1} {$round <= 6} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set round_split 0
+    set worst_net ""
+    set worst_slew 0.0
+    foreach driver [tree_buffers] {
+        set net [[output_iterm $driver] getNet]
+        set loads {}
+        set sinks 0
+        set slowest 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lappend loads $iterm
+            if {[regexp {^(BUF|INV|CKINV|ICG)} [[[$iterm getInst] getMaster] getName]]} continue
+            incr sinks
+            set slowest [expr {max($slowest, [typical_slew [sta::find_pin [pin_name $iterm]]])}]
+        }
+        if {$sinks == 0} continue
+        if {$slowest > $worst_slew} {
+            set worst_slew $slowest
+            set worst_net [$net getName]
+        }
+        if {$slowest <= $slew_target || [llength $loads] < 2} continue
+
+        # The loads are cut at the median of the longer side of their box.
+        set xs [lmap iterm $loads { lindex [inst_centre [$iterm getInst]] 0 }]
+        set ys [lmap iterm $loads { lindex [inst_centre [$iterm getInst]] 1 }]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set order [lsort -integer -indices [expr {$axis == 0 ? $xs : $ys}]]
+        set half [expr {[llength $loads] / 2}]
+        set near_low [expr {[lindex [inst_centre $driver] $axis] <= [lindex [expr {$axis == 0 ? $xs : $ys}] [lindex $order $half]]}]
+        set far_indices [expr {$near_low ? [lrange $order $half end] : [lrange $order 0 [expr {$half - 1}]]}]
+        set x 0
+        set y 0
+        foreach index $far_indices {
+            incr x [lindex $xs $index]
+            incr y [lindex $ys $index]
+        }
+        incr split
+        incr round_split
+        set copy [odb::dbInst_create [ord::get_db_block] $clock_buffer [$driver getName]_split_$split]
+        $copy setLocation [expr {$x / [llength $far_indices]}] [expr {$y / [llength $far_indices]}]
+        $copy setPlacementStatus PLACED
+        set copy_net [odb::dbNet_create [ord::get_db_block] [$driver getName]_split_${split}_net]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        [$copy findITerm Y] connect $copy_net
+        foreach index $far_indices {
+            set iterm [lindex $loads $index]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+    }
+    puts [format "clock slew round %d: worst sink %.1f ps at TT on %s, %d leaves split" $round $worst_slew $worst_net $round_split]
+    if {$round_split == 0} break
+}
+puts "clock slew: $split leaves split against $slew_target ps at TT"
+
 # LATE ARRIVALS AT SS
 # The latest rise at each sink and the clock that it comes from
 proc late_arrivals {sinks} {

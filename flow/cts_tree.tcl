@@ -1,3 +1,4 @@
+set ::typical_corner 1
 source $::env(FTNR_ROOT)/flow/load_corners.tcl
 read_db $::env(FTNR_INPUT)
 read_sdc $::env(FTNR_SDC)

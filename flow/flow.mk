@@ -66,12 +66,15 @@ PLACE_SETTINGS = FTNR_PORT_BUFFER=BUFx2_ASAP7_75t_L
 # CLOCK TREE AND REPAIR SETTINGS
 # Margins are in ps. Hold is repaired at both corners, and binds at the fast one.
 # A leaf keeps its sinks within 30 um of its buffer, so that its wire stays
-# short on M2 and M3. Leaves more than 70 ps early on the M3 estimate get
-# delay buffers of about 15 ps each. Extraction read the skew about 12 ps
+# short on M2 and M3. A leaf slower than 35 ps at TT on the M3 estimate is
+# split, since routing read leaves up to 1.4 times slower against the 60 ps
+# limit.
+# Leaves more than 70 ps early on the M3 estimate get delay buffers of
+# about 15 ps each. Extraction read the skew about 12 ps
 # above that estimate, which leaves room under the 125 ps limit.
 CTS_TREE_SETTINGS = FTNR_CLOCK_BUFFER=BUFx12_ASAP7_75t_L FTNR_SRAM_GATE=ICGx4_ASAP7_75t_L \
 	FTNR_REGISTER_GATE=ICGx2_ASAP7_75t_L FTNR_CLUSTER_SIZE=20 FTNR_CLUSTER_DIAMETER=50 \
-	FTNR_LEAF_RADIUS=30 FTNR_BALANCE_WINDOW=70 FTNR_DELAY_BUFFER=BUFx2_ASAP7_75t_L FTNR_DELAY_BUFFER_PS=15
+	FTNR_LEAF_RADIUS=30 FTNR_BALANCE_WINDOW=70 FTNR_DELAY_BUFFER=BUFx2_ASAP7_75t_L FTNR_DELAY_BUFFER_PS=15 FTNR_CLOCK_SLEW_TARGET=35
 CTS_SETTINGS = FTNR_SETUP_MARGIN=10 FTNR_HOLD_MARGIN=10
 # Against the global-route estimate, extraction after routing took 35 to 46
 # ps of setup at SS and 7 to 13 ps of hold at FF, so both keep a margin
