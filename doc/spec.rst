@@ -794,7 +794,7 @@ builder puts the 43 gates of ``clk`` on one tree of their own and builds
 each gate's subtree apart, so the spread of the register arrivals comes from
 the insertion delay of the gate groups rather than from inside any group.
 
-The tree is built in three steps in the clock tree stage:
+The tree is built in four steps in the clock tree stage:
 
 - The tree builder makes leaf clusters of at most 20 sinks within 50 um,
   with ``BUFx12_ASAP7_75t_L`` at every level.
@@ -803,6 +803,12 @@ The tree is built in three steps in the clock tree stage:
   a new buffer of the same kind, fed from the same net as its old one. The
   leaf wires run mostly on M2 and M3, and a leaf of the release 1.0 kind
   with two flops 55 um away reached 146 ps of clock slew at TT.
+- The stage also times TT, where sign-off limits the clock pin slew to
+  60 ps. A leaf whose slowest sink is over 35 ps at TT on the placement
+  estimate is split, and the far half of its sinks go to a copy of its
+  buffer at their centre, fed from the same net, so that no sink gains a
+  level. Routing read leaves up to 1.4 times slower than that estimate,
+  and one leaf with a detour 1.9 times.
 - Each leaf whose earliest sink is more than 70 ps before the latest sink
   of its clock gets ``BUFx2_ASAP7_75t_L`` delay buffers (about 15 ps each
   at SS) in front of its driver, until it is within half a buffer of that

@@ -148,6 +148,54 @@ so every figure on a macro path is an estimate.
      - 0
      - 0
      - 18,481
+   * - `Clock tree <clock_tree.rst>`_, first build (34486ad)
+     - stopped in the tree stage on the spare flops' tied clocks
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not kept
+   * - `Clock tree <clock_tree.rst>`_, first build with the spare fix
+     - sign-off failed on clock slew at TT
+     - 0 (+27.5)
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 18,530
+   * - `Clock tree <clock_tree.rst>`_, every clock net split at TT
+     - tree stage, stopped (latest sink +125 ps)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not kept
+   * - `Clock tree <clock_tree.rst>`_, far sinks capped at the cluster size
+     - tree stage, stopped (792 delay buffers)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not kept
+   * - `Clock tree <clock_tree.rst>`_, leaves split at TT
+     - final (flow extraction)
+     - 0 (+12.1)
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 18,585
+   * - `Release 1.1 <release_1.1.rst>`_ (43aa8b7)
+     - sign-off passed, every own check passed
+     - 0 (+30.3)
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 18,534
 
 Area is cell and macro area as placed (the first row is the synthesized
 netlist before scan). Hold is the worst hold slack before the clock tree,

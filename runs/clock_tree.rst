@@ -1,0 +1,176 @@
+Clock tree
+==========
+
+Release 1.0 passed sign-off but missed the project's own register skew
+limit, 152.4 ps at SS against 125 ps (``make check-clock-tree``). The tree
+builder balances the 43 gate groups of ``clk`` only coarsely, so the
+registers saw 335 to 487 ps at SS. Release 1.1 rebuilds the tree stage
+(``flow/cts_tree.tcl``, ``flow/clock_balance.tcl``) from the same placement
+settings. Three builds were routed for it, and two further trials stopped
+in the tree stage. They are summarized below.
+
+Leaf clusters and balance
+-------------------------
+
+The tree builder now makes leaf clusters of at most 20 sinks within 50 um.
+A sink more than 30 um from its leaf buffer moves to the nearest leaf buffer
+below the same gate, or to a new buffer fed from the same net. Leaves whose
+earliest sink lies more than 70 ps before the latest sink of their clock get
+``BUFx2_ASAP7_75t_L`` delay buffers in front of their driver. The clock
+wires are priced on M3 from the tree stage to global route, since the router
+gives the leaf nets 86% of their wire on M2 and M3 (release 1.0 leaf nets:
+M2 6,993 um, M3 4,888 um, M4 1,743 um).
+
+First build with spares
+-----------------------
+
+The first clean build of 34486ad stopped in the tree stage::
+
+    Error: cts_tree.tcl, 48 clock balance: no late arrival at spare_16_1_flop/CLK
+
+The spare flops have their clock tied low, and the balance took every
+register clock pin as a sink. The balance, ``check-clock-tree`` and the level
+table now leave out clock pins on a tie net, and fail on such a pin outside
+the spares. With that change the build went through and sign-off failed
+one item::
+
+    FAIL  clocks       14 of 16 items passed, 280 s
+            fail slew/func/TT: 74.654 ps (at most 60), u_window_ctrl/fwd_hold[11]$_DFF_P_/CLK; 11 of 7734 pins over
+    SIGNOFF FAIL ftnr (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The register skew passed (113.5 ps at SS). The 11 pins sit on one leaf,
+``clknet_leaf_5_clk_regs``, with 23 sinks over a 48 by 23 um box. On the
+tree stage's M3 estimate at TT its slowest sink read 38.9 ps. After routing
+it had 129.5 um of wire (M2 36.9, M3 66.9, M4 25.7) for 71 um of half
+perimeter, and 74.7 ps. Over all 552 leaf nets the routed slew was a median
+1.07 times the estimate, at most 1.4 times except on that leaf (1.9 times).
+
+Leaf split at TT
+----------------
+
+The tree stage now loads TT as a third corner and splits each leaf whose
+slowest sink is over 35 ps there. The far half of its sinks, cut at the
+median of the longer side of their box, go to a copy of the leaf buffer at
+their centre, fed from the same net, so that no sink gains a level. 35 ps
+leaves 1.7 times the estimate under the 60 ps limit. Built from the
+placement of the first build, the stage split 3 leaves::
+
+    clock slew round 1: worst sink 40.5 ps at TT on clknet_leaf_4_clk_regs, 3 leaves split
+    clock slew round 2: worst sink 33.6 ps at TT on clknet_leaf_48_clk_regs, 0 leaves split
+
+After routing (``6_final``, flow extraction) the slowest clock pin read
+46.6 ps at TT and the register skew 116.0 ps at SS.
+
+Two other fixes were tried in the tree stage and not routed:
+
+- Splitting every clock net over 35 ps, the trunk included. The trunk's last
+  levels drive up to nine leaf buffers over up to 181 um (306 ps at TT on
+  the M3 estimate), and each copy loaded the net above it. After six
+  rounds 85 nets were split, the root still read 133 ps, and the latest
+  sink moved from 464 to 590 ps. The router puts those nets on M4 to M7,
+  where they read 178 ps at most, and their slew reaches the leaves only
+  through the leaf buffers' delay. We kept the split to the leaves.
+- Letting no leaf take more far sinks than a cluster holds. That left 33
+  far-sink buffers on the trunk nets, the balance then needed 792 delay
+  buffers against 143, and the latest sink moved from 464 to 503 ps.
+
+Release 1.1
+-----------
+
+The release build of 43aa8b7 (`Release 1.1 <release_1.1.rst>`_) split the
+same 3 leaves and passed both limits on the ECO database::
+
+    clocks slew/func/TT pass 46.494 ps (at most 60), u_forward/fm_wdata[16]$_DFF_P_/CLK; 0 of 7734 pins over
+    clk register skew at SS                         116.4 ps  limit  125.0 ps  pass
+    hclk register skew at SS                         31.2 ps  limit  125.0 ps  pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (734e5e0)
+     - first build (34486ad)
+     - release 1.1 (43aa8b7)
+   * - ``clk`` register insertion at SS, min / mean / max (ps)
+     - 335 / 403 / 487
+     - 376 / 412 / 489
+     - 379 / 416 / 496
+   * - ``clk`` register skew at SS / FF (ps)
+     - 152.4 / 114.4
+     - 113.5 / 96.0
+     - 116.4 / 98.1
+   * - ``hclk`` register skew at SS / FF (ps)
+     - not recorded
+     - 30.5 / 21.0
+     - 31.2 / 21.9
+   * - SRAM mean against the register mean at SS / FF (ps)
+     - 11.2 / not recorded
+     - 23.2 / 5.2
+     - 17.3 / 0.5
+   * - ``clk`` buffers and dummy loads
+     - 812 and 548
+     - 701 and 128
+     - 709 and 128
+   * - ``hclk`` buffers and dummy loads
+     - not recorded
+     - 223 and 51
+     - 223 and 51
+   * - hold buffers in the ECO database
+     - 1,526
+     - 1,409
+     - 1,431
+   * - clock power (mW)
+     - 3.53
+     - 2.86
+     - 2.89
+   * - worst clock pin slew at TT (ps, limit 60)
+     - 41.6
+     - 74.7
+     - 46.5
+
+The ``clk`` buffers include the delay buffers of the balance (148
+``BUFx2_ASAP7_75t_L`` in the release build). The registers are 8 to 12
+cells below the ``clk`` pin, which enters at the middle of the north edge
+of the 414 um strip. The levels of the release build (``make
+clock-tree-picture``, late rise at SS at the cell inputs)::
+
+    clock level  cells  bufs gates leafdr  dummy |   wire um   regs srams |    mean     max
+    clk       1      2     2     0      0      0 |      64.8      0     0 |    30.7    32.0
+    clk       2      3     3     0      0      0 |     112.8      0     0 |    76.7    81.9
+    clk       3      3     3     0      0      0 |     195.9      0     0 |   113.8   134.8
+    clk       4      6     6     0      0      0 |     371.9      0     0 |   175.8   201.9
+    clk       5     18     9     8      0      1 |     374.4      0     0 |   235.9   252.6
+    clk       6     25    18     7      0      0 |     804.2      0     0 |   267.7   296.9
+    clk       7     41    32     7      0      2 |    1830.1      0     0 |   301.3   372.2
+    clk       8    188   133     6     39     10 |    3457.2    772     0 |   336.7   401.0
+    clk       9    245    53    11    175      6 |    7755.9   2949    10 |   371.9   427.0
+    clk      10    237    24     2    158     53 |    5147.5   2476     2 |   379.9   455.3
+    clk      11     82     8     2     30     42 |     629.9    373     2 |   401.5   456.6
+    clk      12     24     0     0     16      8 |     242.7    128     0 |   418.6   421.9
+
+Four levels of ``BUFx12`` come before the first clock gates, which the
+clock reaches about 236 ps after the pin at SS. The clock wire by layer (routed, um)::
+
+    clock nets    count        M2        M3        M4        M5        M6        M7      total      HPWL
+    clk   trunk     321     113.6     163.5    4095.5    2109.5     790.1       3.7     7275.9    6105.3
+    clk   leaf      432    6570.5    5393.4    1742.6      25.2      21.9       0.0    13753.6    9544.5
+
+The leaf nets stay 87% on M2 and M3, as the M3 price assumes. The trunk
+runs 85% on M4 and M5, where the M3 price is pessimistic. The picture
+(``runs/clock_tree.png``) shows the gates, buffers and leaf net boxes of
+each clock by level over the placement.
+
+.. image:: clock_tree.png
+
+
+Not done
+--------
+
+- No non-default rule on the trunk. The tree is still built with
+  ``-apply_ndr none``, and a wider rule on the trunk was not tried in this
+  release. The trunk's slew is the largest left in the tree (up to 178 ps
+  at TT after routing, on ``clknet_3_2_1_clk_regs`` of the first build).
+- The clock gates are placed by the placer with their enable logic, not
+  moved to the centre of their sinks, and the tree uses ``BUFx12`` at every
+  level. Neither a gate move nor a buffer list was tried.
+- The trunk nets over 35 ps are left as they are (see above).

@@ -11,50 +11,48 @@ macros of the new release, and placed four times on the demodulator ASIC.
 
 ![routed block](runs/routed.png)
 
-The picture is the routed block of release 1.0 (M = 4, the ECO database of 734e5e0): the SRAM row along
+The picture is the routed block of release 1.1 (M = 4, the ECO database of 43aa8b7): the SRAM row along
 the south edge, prefilter and AHB slave at the west end, recursions and
 combiner above the row, with the M7 to M9 power straps over the whole strip.
 
 ## Status
 
-Release 1.0 rests on commit 734e5e0. One `make signoff` on a fresh
-clone of that commit, with an empty build folder, built every stage from the
-RTL to the ECO's GDS in 72 minutes and gave **SIGNOFF PASS**
-(27 checks passed) on `7_eco.odb` and its GDS
-([Clean sign-off](runs/clean_signoff.rst), third run). Fifteen of the sixteen own checks passed on the same database, with every
-check's bad inputs. `check-clock-tree` failed on the register skew of `clk`
-and stands in `signoff/pending`. The block is signed off only when the
-sign-off command passes and the project's own checks pass too, so it is
-**not yet signed off**: the clock-skew item is open. `lock` was not applicable in the
-clone, which lay outside the project's folder; it passes in the project
-(`make test`).
+Release 1.1 rests on commit 43aa8b7. One `make signoff` on a fresh clone of
+that commit, with an empty build folder, built every stage from the RTL to
+the ECO's GDS and ran every check in 117 minutes. It gave **SIGNOFF PASS**
+(28 checks passed, `lock` judged) on `7_eco.odb` and its GDS, and all 18 own
+checks passed on the same database, each also on its bad inputs
+([Release 1.1](runs/release_1.1.rst)). The block is therefore **signed off**
+as release 1.1, and `signoff/pending` is empty. `make handoff` on the same
+database passed its view checks.
 
-| target | limit | measured (clean run, 734e5e0) | from |
+| target | limit | measured (release 1.1, 43aa8b7) | from |
 |---|---|---|---|
 | throughput | 400 Msym/s (LLR pairs per us) | 400 | bench `test=workload` |
 | sample-in to LLR-out latency | at most 2,100 cycles | 1,560 (1,559 for odd arrivals), every LLR checked | bench, every run |
 | port outputs against the reference model | bit- and cycle-exact | 12 of 12 runs exact on the RTL, and on the synthesized and final netlists from 3 random starts and all ones | bench, gatesim, [Bench runs](runs/bench_results.rst) |
 | mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | mutants |
 | coverage | 90% lines and branches | 98.7% lines, 96.7% branches | coverage |
-| core clock setup | 1.25 ns at SS, 5% OCV, 38 ps | +27.8 ps worst (SS) | slack, extracted |
-| hold | 0 at every corner | +9.7 ps worst (FF) | slack, extracted |
-| fabric clock and shift mode | 5.0 ns func, 10 ns shift | met (shift setup +639 ps at SS) | slack |
-| slew, capacitance, port buffers | Liberty and SDC limits | met, worst slew 307 ps of 320; every port buffered | electrical |
-| clock-pin slew | 60 ps at TT | 41.6 ps | clocks |
+| core clock setup | 1.25 ns at SS, 5% OCV, 38 ps | +30.3 ps worst (SS) | slack, extracted |
+| hold | 0 at every corner | +9.1 ps worst (FF) | slack, extracted |
+| fabric clock and shift mode | 5.0 ns func, 10 ns shift | met (shift setup +642 ps at SS) | slack |
+| slew, capacitance, port buffers | Liberty and SDC limits | met, worst slew 288 ps of 320; every port buffered | electrical |
+| clock-pin slew | 60 ps at TT | 46.5 ps | clocks |
 | static IR drop | at most 3% per rail | 0.69% (4.8 mV) from the M9 pins | ir |
 | DRC, LVS, routing | clean | clean, 0 router violations | drc, lvs, routing |
 | equivalence, RTL match, crossings | clean | pass | equiv, rtl, crossings |
-| power | | 71.0 mW (48.0 mW SRAMs, estimate; clock 3.5 mW) | power |
+| power | | 70.4 mW (48.0 mW SRAMs, estimate; clock 2.9 mW) | power |
 | size | about 47,000 cells, 14 macros | 67,281 synthesized at M = 4; 14 macros | size |
-| outline | frozen at RTL freeze, die at most 34,332 um2 | die 414.18 x 82.89 um (34,331 um2); 54.9% placed | placement, goals, `make check-floorplan` |
-| SLVT share | at most 35% of cells | 21.6% | `make check-slvt` |
+| outline | frozen at RTL freeze, die at most 34,332 um2 | die 414.18 x 82.89 um (34,331 um2); 55.0% placed | placement, goals, `make check-floorplan` |
+| SLVT share | at most 35% of cells | 21.2% | `make check-slvt` |
 | macros of the new release only | no `fakeram_256x128` | 12 `fakeram_256x64`, 2 `fakeram7_256x32` in the database and in the GDS | `make check-macros-gds` |
 | scan | chains of at most 800 flops | 12 chains, at most 670, all shift correctly | `make check-scan` |
 | reset | no unknown output after reset | none in 1,600 `clk` and 399 `hclk` samples | `make check-reset-x` |
-| clock tree | project limit: register skew 125 ps | `clk` 335 to 487 ps at SS (skew 152.4, **over**), 195 to 309 at FF; SRAMs within 11 ps of the register mean | `make check-clock-tree` |
+| clock tree | project limit: register skew 125 ps | `clk` 379 to 496 ps at SS (skew 116.4), 222 to 321 at FF (98.1); `hclk` skew 31.2 at SS; SRAMs within 18 ps of the register mean; clock tree in [Clock tree](runs/clock_tree.rst) | `make check-clock-tree` |
 | timing exceptions | only crossings and scan ports | 2,488 endpoints in func, 2,464 in shift, all in the allowed classes | `make check-exceptions` |
 | library arcs | none unmatched between corners | none used | `make check-corner-arcs` |
 | routing layers | signals M1 to M7 | M2 to M7, none on M8 or M9 | routing |
+| spare cells | for metal-only changes | 864 in 72 groups, fixed, tied and unconnected | `make check-spares` |
 
 The SRAM views are typical only, so every figure on an SRAM path, SRAM
 power and the drop are estimates. The table of every bench run, on the RTL
@@ -64,27 +62,36 @@ The cell count is 43% above the requirements' estimate. M is 4, the smallest
 allowed value; the specification (sections Sizes, Sizing parameter) gives
 the count by unit and the reasons.
 
-Closed in this release: the frozen outline, the library arcs at FF, the
-slew behind `bank_q` before routing, the clock tree (register gates,
-clusters, scan order by clock leaf), the exception table, the reset cases
-at every handshake cycle with random-start RTL runs, the CI installs, one
-clean `make signoff`, the hand-off views (`make handoff`) and the
-integration notes ([Closure](runs/closure.rst),
+Closed in release 1.1 ([Release 1.1](runs/release_1.1.rst)):
+- The clock tree meets the project's 125 ps register skew (116.4 ps at SS)
+  and sign-off's 60 ps clock-pin slew at TT (46.5 ps). The tree stage
+  moves far sinks, splits leaves that are slow at TT and delays early
+  leaves ([Clock tree](runs/clock_tree.rst)).
+- 864 spare cells (72 groups of 12) stand in the standard-cell area for
+  metal-only changes, with their own check.
+- The Liberty models are checked on one bit of every port at SS and FF
+  with the derates that the integration notes give the chip, and each
+  mode's SDC reads on its own with every value a number.
+
+Release 1.0 closed the frozen outline, the library arcs at FF, the scan
+order by clock leaf, the exception table, the reset cases, the CI installs
+and the first hand-off views ([Closure](runs/closure.rst),
 [Release 1.0](runs/release_1.0.rst)).
 
-Open items:
-- Clock skew: 152.4 ps at SS against the project's 125 ps
-  (`signoff/pending`). The tree builder balances the clock-gate groups
-  coarsely. Leaf clusters of 20 sinks within 50 um gave 115.2 ps and 20%
-  less clock power, but one leaf with two far sinks broke the 60 ps
-  clock-slew limit at TT; the tree stage needs a clock-pin slew repair
-  against that limit before those clusters can be used.
-- ECO pin access: a detailed route started on this routed block stops on a
-  scan-enable pin that no edit touched (`DRT-1231`), even with no edit at
-  all. The ECO clears the wires around the listed pin and routes again; the
-  release build needed that once ([Closure](runs/closure.rst)).
-- The worst signal slew (307 ps) is 14 ps above that of 1568451, inside the
-  limit.
+Open items and known weaknesses:
+- ECO pin access: a detailed route started on the routed block can stop on
+  a pin that no edit touched (`DRT-1231`). The ECO lists the pin, clears
+  the wires around it and routes again. The release 1.1 build needed that
+  once, on `u_backward/u_branch_metric/branch[374]` D (release 1.0: once,
+  on a scan-enable pin).
+- The trunk of the `clk` tree has nets up to 178 ps of slew at TT after
+  routing. No sink sees it, and the tree has no non-default rule.
+- The clock gates are not moved towards their sinks and the tree uses one
+  buffer size; neither was tried.
+- The FF Liberty check passes with 2.6 ps of margin, and the hand-off SDCs
+  were read in OpenROAD only. The models carry no derate, since
+  `write_timing_model` leaves it out, so the chip must apply the derates of
+  the integration notes.
 - Three mutants survive. Each is shown to change no port output: bit 0 of
   the squared-target table cannot reach the metric (the metric drops four
   low bits and the other term is even), the normalizing clamp at 8191 is
@@ -115,7 +122,7 @@ None of these files is committed.
 | `tests/cases/` | generated bench cases, and bad inputs for the project's own checks |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
 | `flow/` | synthesis settings and the Tcl stages: floorplan, scan, power grid, placement, clock tree, routing, ECO, GDS, hand-off views |
-| `scripts/` | the project's own checks (floorplan, macros, SLVT, scan shift, four-state reset, clock tree, corner arcs, exceptions) and table generators |
+| `scripts/` | the project's own checks (floorplan, macros, SLVT, scan shift, four-state reset, clock tree, corner arcs, exceptions, spare cells), the clock tree level table and picture, and table generators |
 | `signoff/` | sign-off configuration; `ftnr.limits.toml` is the specification's locked limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, pictures, recorded sign-off figures |
@@ -136,13 +143,14 @@ cases are what the generator gives, runs
 takes the flow through placement with its own checks, runs
 `signoff run --early` on the placed database, checks the floorplan and scan
 targets, and runs the project's own checks (`check-macros`, `check-slvt`,
-`check-scan`, `check-reset-x`, `check-exceptions`, `check-corner-arcs`) on
-the placed database. It takes about 20 minutes.
+`check-scan`, `check-reset-x`, `check-exceptions`, `check-corner-arcs`,
+`check-spares`) on
+the placed database. It takes about 25 minutes.
 
 `make signoff` rebuilds every stage whose inputs changed, to the ECO's GDS,
 runs `signoff run signoff/ftnr.toml --record`, and runs every own check on
 the ECO database, each also on its bad inputs (`make final-checks`). From a
-clean checkout it takes about 95 minutes on 8 threads. `make handoff`
+clean checkout it takes about 2 hours on 8 threads (117 minutes for release 1.1). `make handoff`
 then builds the hand-off views.
 
 Other targets: `make cases`, `make bench`, `make bench-random`,
