@@ -105,14 +105,20 @@ ci:
 # runs the sign-off command on it, which records its figures, and the
 # project's own checks. The release 1.2 metal ECO is built on that database
 # meanwhile and is then signed off and checked the same way. Every step runs
-# even when another fails. The clock tree picture and level table of release
-# 1.1 come last.
+# even when another fails. The rebuilt release 1.1 layout is compared with
+# the digest of the released one first, and a difference is printed without
+# stopping the run. The clock tree picture and level table of release 1.1
+# come last.
 signoff: eco
 	@status=0; \
+	$(MAKE) --no-print-directory base-digest || status=1; \
 	$(MAKE) --no-print-directory metal-eco > $(FLOW_DIR)/metal_eco.log 2>&1 & metal=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --record -j $(THREADS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
+	$(MAKE) --no-print-directory base-digest-bad || status=1; \
 	wait $$metal || { status=1; tail -40 $(FLOW_DIR)/metal_eco.log; }; \
+	$(MAKE) --no-print-directory patch-drive-bad || status=1; \
+	$(MAKE) --no-print-directory patch-function-bad || status=1; \
 	signoff run $(ECO_CONFIG) --record -j $(THREADS) --out build/signoff/release_1.2 || status=1; \
 	$(MAKE) --no-print-directory eco-final-checks || status=1; \
 	$(MAKE) --no-print-directory mask-list || status=1; \

@@ -11,7 +11,9 @@ again (rows from D1 on). The release 1.2 change, new pilot words made as a
 metal-only ECO on the release 1.1 layout, was reviewed the same way (rows E1
 to E8). The first sign-off run of release 1.2 showed five more faults (rows F1
 to F5), and the changed plan that answers them, with the REVISION register,
-was reviewed again (rows G1 to G8).
+was reviewed again (rows G1 to G8). Moving the pilot lookup ahead of
+``s1_pilot`` changed the plan of release 1.2 again, and that plan was reviewed
+the same way (rows H1 to H6).
 
 .. list-table::
    :header-rows: 1
@@ -331,8 +333,10 @@ was reviewed again (rows G1 to G8).
      - Not fixed. The build pins the tool versions of the machine and the
        thread counts, and release 1.1 signs off again from the same run
        within its record's tolerance. A per-layer digest of the released
-       GDS, checked before the ECO, is left open.
-     - ``record`` of the release 1.1 sign-off in the same run
+       GDS, checked before the ECO, is added with row H1's plan: a
+       difference is printed layer by layer and stands in the pending list.
+     - ``record`` of the release 1.1 sign-off in the same run, ``make
+       base-digest`` and ``make base-digest-bad``
    * - G2
      - A touched net that had wiring above M4 loses it when the ECO routes it
        again on M2 to M4. The AHB address nets from the north edge run on M5.
@@ -389,3 +393,62 @@ was reviewed again (rows G1 to G8).
        of the patch, which cleared the five shorts seen at spare outputs. A
        marker still left stays in the pending list with its figure.
      - sign-off of release 1.2 (routing, drc)
+   * - H1
+     - The plan wired a cut output that equals a register to the second
+       inverter after it. The scan flops drive only ``QN``, so counted from
+       the stored bit that inverter carries the inverse. On rail I at n = 4
+       with targets (8, 4, 2, 1, 0) the adder would form d = +18 for -18, and
+       every pilot update would move the taps the wrong way.
+     - serious
+     - The stage takes every register's value from the Liberty function of
+       the flop's output net (``QN``), so the inverter count is from that
+       net, and the specification now says so. The kept patch is also
+       checked before routing: the changed registers' next states in the
+       patched netlist are compared with the changed design over 512 random
+       lanes, and the stage stops on a difference.
+     - ``8_1_patch_function.txt``, ``make patch-function-bad``, sign-off of
+       release 1.2 (equiv, gatesim)
+   * - H2
+     - The size of the new lookup and the place where its gates start were
+       not given. Mapped onto the spare masters it takes about 80 to 100
+       gates, which the plan never counted against the free spares.
+     - serious
+     - Every gate starts at the centre of the patch's fixed pins. The stage
+       counts the spares needed by master against the free ones and stops
+       when a master runs short, and the patch report lists both counts.
+     - patch report of the ECO stage (``spares_used_by_master``,
+       ``spares_left_by_master``)
+   * - H3
+     - The slew rule gave one length per spare master, for one pin load, and
+       no rule for nets driven by unchanged flops or tie cells. One mapped net
+       drives eight pins.
+     - minor
+     - The check judges every net that the patch connects by its own pin
+       load, pin places and driver, flops included. Tie nets hold a constant
+       and are left out.
+     - ``8_1_patch_drive.txt``, ``make patch-drive-bad``, sign-off of release
+       1.2 (electrical)
+   * - H4
+     - The free-track screen covers the output pins of spares only, while an
+       input that leaves its tie net also lands a new via.
+     - minor
+     - Not changed. The M2 shorts of the M2 to M4 route were all at spare
+       outputs, and the line-end repair clears markers at new wires. A short
+       at an input would fail ``routing`` or ``drc``.
+     - sign-off of release 1.2 (routing, drc)
+   * - H5
+     - The reductions of a spare with tied inputs hold only for inputs tied
+       low, which the plan did not state.
+     - minor
+     - Stated. Every spare input sits on a ``TIELOx1`` output, which ``make
+       check-spares`` holds, and the mapping's result is compared with the
+       changed design before routing (row H1).
+     - ``make check-spares``, ``8_1_patch_function.txt``
+   * - H6
+     - The bench lists only bits 15 to 0 as readable at 0x3F8, where ID lists
+       all 32.
+     - minor
+     - None needed. The list gives the bits that may be set, so bits 31 to
+       16 must read 0, and the reads of 0x3F8 in the ``ahb`` and
+       ``fabric_reset`` cases expect exactly 0x00000102.
+     - ``test=ahb`` and ``test=fabric_reset`` of release 1.2

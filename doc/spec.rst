@@ -164,6 +164,32 @@ layout (the two ``PILOT_I`` and ``PILOT_Q`` constants of ``ftnr_prefilter``).
 The same ECO adds the read-only REVISION register of the interface to the read
 multiplexer of ``ftnr_ahb_regs``.
 
+The two releases look the symbols up in different cycles, with the same
+result at the ports, cycle for cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``s1_pilot[4:0]`` holds
+     - lookup
+     - desired-output adder reads
+   * - 1.1
+     - pilot index n (``in_pilot[4:0]``)
+     - in stage 1, from ``s1_pilot`` and ``s1_rail``
+     - the lookup
+   * - 1.2
+     - symbols n-4 to n (bit 4 - i is symbol n - i)
+     - ahead of stage 1, from ``in_pilot[4:0]`` and ``in_rail``
+     - ``s1_pilot`` directly
+
+Stage 1 of the adapter (the desired output, into ``s2_desired``) had 30 ps
+of setup slack at SS in release 1.1. A patch of the lookup in the same stage
+put an inverter pair and five or six x1 spare gates in front of the adder
+and missed setup by 64 ps. The cycle before it, from the input stage's
+``in_pilot`` and ``in_rail`` registers to ``s1_pilot``, holds no logic in
+release 1.1, so release 1.2 puts the lookup there.
+
 
 Product stage and window word
 -----------------------------
@@ -817,12 +843,27 @@ REVISION register) is the first such change.
   size and transfer signals and the fabric reset) on bits 1 and 8 of the
   read data register.
 - Any other group is cut in the routed netlist at the nets that depend only
-  on the fewest registers that feed the first changed logic (for release 1.2
-  the pilot index and rail registers of the prefilter's stage 1). New values
-  of the boundary nets are solved for every state of those registers so that
-  the unchanged logic behind them gives the new functions.
+  on the fewest registers. The sets tried, smallest first, are the registers
+  that feed the first changed logic and the supports of the routed nets that
+  read one of them, since the changed logic may no longer read an input of
+  the old one (release 1.2 drops ``s1_rail`` from the adder's cone). New
+  values of the boundary nets are solved for every state of those registers
+  so that the unchanged logic behind them gives the new functions. Each
+  group gets a cut of its own.
+- For release 1.2 the two groups are the ``s1_pilot`` flops and the
+  ``s2_desired`` flops. The first is cut at its own D pins, which leave the
+  ``in_pilot`` nets for the new lookup of ``in_pilot[4:0]`` and ``in_rail``.
+  The second is cut at the release 1.1 lookup's outputs, whose new
+  functions are single ``s1_pilot`` bits, so the adder's inputs move to the
+  flops' buffered outputs and the old lookup is swept. The flops keep their
+  instance names and places, so ``frozen`` and ``equiv`` pair them by name.
+- Register values are those of the flop's output net as the Liberty
+  function gives it, which is ``QN`` for the scan flops. An output of a cut
+  that equals that value is wired to the second ``INVx4`` after the flop,
+  and one that is its inverse to the first.
 - The new functions are mapped with Yosys and ABC onto the spare masters
-  alone. A spare with some inputs left on its tie net counts as a smaller
+  alone. Spare inputs are tied low. A spare with some inputs left on its tie
+  net counts as a smaller
   function: an ``OAI22`` as an ``OAI21`` or a ``NAND2``, an ``OAI21`` or an
   ``AOI22`` as a ``NAND2``, a ``NOR2`` or an ``AOI21`` as an inverter. The
   tied inputs keep their tie connection. The area of the functions that set
@@ -830,12 +871,29 @@ REVISION register) is the first such change.
   mapping is kept. Each cut register drives one ``INVx4``, and a second one
   restores its polarity.
 - Each gate takes a free spare that can hold its function, among the 48
-  nearest its present place. A spare is left out where other nets' M2
+  nearest its present place. Every gate starts at the centre of the
+  patch's fixed pins (the cut registers and the moved loads), and the first
+  round places the gates in order from the registers. A spare is left out where other nets' M2
   wiring leaves fewer than three free M2 tracks over the middle of its output
   pin, since the router could only short such an output. Eight placements
   are made with a linear drive model from Liberty, the platform's wire RC
   and the required times of the moved pins, and the one with the best worst
   slack through the patch by placement parasitics is kept.
+- Every patch net must keep the slew at its far pins within the library's
+  320 ps at SS. For each spare master and the pin load it drives, the
+  longest wire that meets this is found from the SS Liberty tables, with
+  the platform's wire RC and an input slew of 320 ps, the most that any pin
+  may see. A net is judged by its estimated far-pin slew: the driver's output
+  slew into the whole wire and pin load, and the wire's Elmore delay over the
+  distance to its farthest pin with every pin load at that end. The wire is
+  the rectilinear spanning tree of the pins, and both lengths are taken 1.5
+  times, the most that the routed ECO nets of the first release 1.2 build
+  exceeded that estimate by. Every net that the patch connects is judged,
+  including those driven by unchanged flops, but not tie nets. The placements count any net over its length as
+  late, and the stage stops when the kept placement has a net over it
+  (``8_1_patch_drive.txt``). The spare nearest the load is then the
+  better choice, and an ``INVx4``, ``NAND2x2``, ``NOR2x2``, ``XOR2x2`` or
+  ``AO22x2`` drives a net that must be long.
 - Logic whose loads have all moved is swept. Its inputs go to the tie net
   of the nearest spare group, its outputs are left open, and it is marked
   ``dont_touch``.
@@ -847,6 +905,39 @@ REVISION register) is the first such change.
 - The router keeps only plain spacing to special wiring. The spliced
   database is checked by the router's checker, and each marker that a new
   wire takes part in is repaired on the new wire alone.
+
+The longest routed wire that each spare master drives within 320 ps, with
+all its pin load at the far end, at SS and with 320 ps at its input, is given
+below in um. The spanning-tree estimate of a net may be two thirds of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - driver
+     - 1 fF of pins
+     - 4 fF
+     - 8 fF
+     - 16 fF
+   * - ``INVx4``
+     - 201
+     - 185
+     - 165
+     - 132
+   * - ``XOR2x2``, ``AO22x2``
+     - 192
+     - 176
+     - 156
+     - 121
+   * - ``NAND2x2``, ``NOR2x2``
+     - 172 to 175
+     - 156 to 159
+     - 136 to 139
+     - 101 to 104
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 117 to 119
+     - 100 to 102
+     - 78 to 80
+     - 36 to 38
 
 A metal-only change keeps the base layers and the placement. Every ASAP7 cell
 pin is an M1 shape, and a connection to a pin lands a VIA12 on it. A spare's

@@ -32,6 +32,54 @@
  
    // DELAY LINES
    logic                  load_now;
+@@ -97,7 +97,16 @@
+   logic       s1_bank;
+   logic       s1_load;
+   logic       s1_adapt;
+-  logic [4:0] s1_pilot;
++  logic [4:0] s1_pilot;  // symbols n-4 to n, looked up in E0
++
++  // PILOT LOOKUP (E0)
++  // The symbols are looked up a cycle ahead of the adder, which then reads
++  // them straight from s1_pilot. Stage E+1 has no slack for the lookup.
++  logic [31:0] pilot_word;
++  logic [4:0]  pilot_next;
++
++  assign pilot_word = in_rail ? PILOT_Q : PILOT_I;
++  assign pilot_next = 5'(pilot_word >> (in_pilot[4:0] - 5'd4));
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -116,7 +125,7 @@
+   always_ff @(posedge clk) begin
+     s1_rail  <= in_rail;
+     s1_bank  <= in_bank;
+-    s1_pilot <= in_pilot[4:0];
++    s1_pilot <= pilot_next;
+   end
+ 
+   // MULTIPLIER OPERANDS (E+1)
+@@ -195,18 +204,13 @@
+   end
+ 
+   // DESIRED OUTPUT
+-  logic [31:0]       pilot_word;
+-  logic [4:0]        pilot_bits;
+   logic signed [8:0] desired_next;
+ 
+-  assign pilot_word = s1_rail ? PILOT_Q : PILOT_I;
+-
+-  // pilot_bits[4 - i] is symbol n - i
++  // s1_pilot[4 - i] is symbol n - i
+   always_comb begin
+-    pilot_bits   = 5'(pilot_word >> (s1_pilot - 5'd4));
+     desired_next = '0;
+     for (int i = 0; i < 5; i++) begin
+-      if (pilot_bits[4-i])
++      if (s1_pilot[4-i])
+         desired_next = desired_next - 9'($signed(target[5*i +: 5]));
+       else
+         desired_next = desired_next + 9'($signed(target[5*i +: 5]));
 --- a/tb/ftnr_tb.sv
 +++ b/tb/ftnr_tb.sv
 @@ -143,7 +143,7 @@

@@ -39,6 +39,9 @@ foreach corner {slow fast} {
         > $reports/8_metal_eco_patch_hold_$corner.txt
 }
 
+source $::env(FTNR_ROOT)/flow/report_patch_nets.tcl
+report_patch_nets $::env(FTNR_ECO_NETS) slow $reports/8_metal_eco_patch_nets.txt
+
 set violators 0
 foreach corner {slow typical fast} {
     report_check_types -max_slew -max_capacitance -violators -corner $corner > $reports/8_metal_eco_drv_$corner.txt

@@ -5,6 +5,7 @@ import random
 import gzip
 import itertools
 import json
+import math
 import os
 import re
 import subprocess
@@ -193,6 +194,63 @@ def drive_model(cell, body):
     if slopes:
         cell.resistance = sum(slopes) / len(slopes)
         cell.intrinsic = sum(intercepts) / len(intercepts)
+
+
+# DRIVE LIMITS
+# A patch net is judged at its far pins with every pin's load at the far
+# end, the driver's worst arc at the largest input slew that any pin may
+# have, and the wire's Elmore delay added to the driver's output slew.
+SLEW_LIMIT = 320.0   # ps, max_transition of the SS library
+
+
+DETOUR = 1.5         # routed wire against the estimate, the most seen on ECO nets
+
+
+def far_slew(cell, pin_load, length, reach, wire_r, wire_c, input_slew=SLEW_LIMIT):
+    """Slew at the farthest pin: the driver's output slew into the whole
+    wire and pin load, and the wire's Elmore delay over the reach to that
+    pin with every pin's load at its end."""
+    load = wire_c * length + pin_load
+    pins = list(cell.arcs) or [None]
+    output = max(arc_delay(cell, pin, input_slew, load)[1] for pin in pins)
+    elmore = wire_r * reach * (wire_c * reach / 2 + pin_load)
+    return (output ** 2 + (2.2 * elmore) ** 2) ** 0.5
+
+
+def wire_limit(cell, pin_load, wire_r, wire_c, slew_limit=SLEW_LIMIT):
+    """Longest routed wire in um, from the driver to one far group of pins
+    with pin_load fF, within the slew limit."""
+    def fits(length):
+        return far_slew(cell, pin_load, length, length, wire_r, wire_c) <= slew_limit
+    if not fits(0.0):
+        return 0.0
+    low, high = 0.0, 2000.0
+    if fits(high):
+        return high
+    while high - low > 0.5:
+        middle = (low + high) / 2
+        if fits(middle):
+            low = middle
+        else:
+            high = middle
+    return low
+
+
+def net_wire(source, sinks):
+    """Routed length and reach of a net: the rectilinear spanning tree of its
+    pins and the farthest pin's distance, each times the detour allowance."""
+    points = [source] + list(sinks)
+    inside = {0}
+    best = {i: abs(points[i][0] - source[0]) + abs(points[i][1] - source[1]) for i in range(1, len(points))}
+    length = 0.0
+    while best:
+        nearest = min(best, key=best.get)
+        length += best.pop(nearest)
+        inside.add(nearest)
+        for i in best:
+            best[i] = min(best[i], abs(points[i][0] - points[nearest][0]) + abs(points[i][1] - points[nearest][1]))
+    reach = max([abs(p[0] - source[0]) + abs(p[1] - source[1]) for p in sinks] or [0.0])
+    return DETOUR * length, DETOUR * reach
 
 
 # NETLIST
@@ -838,12 +896,16 @@ def smt_verdict(script, seconds):
     return verdict
 
 
-def register_groups(routed, cells, registers):
-    """Changed registers joined when their cones share a variable."""
+def register_groups(routed, cells, registers, changed=None):
+    """Changed registers joined when their cones share a variable, in the
+    routed netlist or in the changed one."""
     support_of = support(routed, cells, d_nets(routed, cells, registers))
+    changed_support = support(changed, cells, d_nets(changed, cells, registers)) if changed else {}
     groups = []
     for name in registers:
         variables = set(support_of[routed.instances[name][1]["D"]])
+        if changed:
+            variables |= changed_support[changed.instances[name][1]["D"]]
         joined = [g for g in groups if g[1] & variables]
         for group in joined:
             groups.remove(group)
@@ -1188,6 +1250,63 @@ def solve(cells, routed, changed, registers, variables, boundary, hold):
     return boundary_nets, points, table, old_vectors
 
 
+def cut_candidates(cells, routed, changed, registers, hold, limit=10):
+    """Variable sets to try for a cut, smallest first: the leading variables
+    of the changed logic, and the supports of routed cone nets that hold one
+    of them. The second kind finds a lookup whose old inputs the new logic
+    no longer reads."""
+    ordered, counts, changed_cone = first_changed_support(cells, routed, changed, registers, hold)
+    candidates = [frozenset(ordered[:size]) for size in range(1, min(len(ordered), limit) + 1)]
+    first = set(ordered)
+    # The whole support of the new logic, where it is small (a new lookup).
+    changed_nets = d_nets(changed, cells, registers)
+    changed_support = support(changed, cells, changed_nets)
+    whole = frozenset().union(*(changed_support[net] for net in changed_nets))
+    if len(whole) <= limit:
+        candidates.append(whole)
+    _, nets = cone(routed, cells, d_nets(routed, cells, registers))
+    net_support = support(routed, cells, nets)
+    for net in sorted(nets):
+        variables = net_support[net]
+        if len(variables) <= limit and variables & first:
+            candidates.append(frozenset(variables))
+    unique = []
+    for variables in candidates:
+        if variables and variables not in unique:
+            unique.append(variables)
+    rank = {v: i for i, v in enumerate(ordered)}
+    unique.sort(key=lambda v: (len(v), -len(v & first), sorted(rank.get(x, len(rank)) for x in v)))
+    return unique, changed_cone
+
+
+def find_cut(cells, routed, changed, registers, hold):
+    """The smallest set of variables whose boundary nets in the routed cone,
+    given new functions, give the changed registers' next states."""
+    candidates, changed_cone = cut_candidates(cells, routed, changed, registers, hold)
+    for variables in candidates:
+        variables = sorted(variables)
+        boundary, routed_cone, net_support = frontier(cells, routed, registers, variables)
+        if not boundary:
+            continue
+        try:
+            boundary_nets, points, table, old_vectors = solve(cells, routed, changed, registers, variables, boundary, hold)
+            break
+        except PatchError as error:
+            print("eco_patch: no cut on %d variables: %s" % (len(variables), error))
+    else:
+        raise SystemExit("eco_patch: no cut found inside the routed cone of %s" % " ".join(registers))
+    print("eco_patch: cut on %s" % " ".join(variables))
+    print("eco_patch: %d boundary nets, %d load pins, routed cone %d gates"
+          % (len(boundary), sum(len(v) for v in boundary.values()), len(routed_cone)))
+    changed_nets = [net for i, net in enumerate(boundary_nets)
+                    if any(table[p][i] != old_vectors[p][i] for p in points)]
+    print("eco_patch: %d boundary nets take new functions" % len(changed_nets))
+    moved = [pin for net in changed_nets for pin in boundary[net]]
+    return dict(variables=variables, boundary=boundary, routed_cone=routed_cone, net_support=net_support,
+                boundary_nets=boundary_nets, points=points, table=table, old_vectors=old_vectors,
+                changed_nets=changed_nets, moved=moved, changed_cone=changed_cone)
+
+
 def dead_gates(cells, routed, gates, net_support, variables, moved_pins):
     """Gates of the cut's side of the cone that drive nothing once the loads move."""
     inside = set(variables)
@@ -1405,15 +1524,29 @@ def read_placement(path):
     return places
 
 
-def buffer_inputs(patch, inputs, inverter):
-    """Each cut register drives one inverter, and a second one gives the true value."""
+class PatchNetlist:
+    """The mapped patch of every cut and term, under one set of names."""
+
+    def __init__(self):
+        self.instances = {}
+        self.assigns = {}
+
+
+def buffer_inputs(patch, inputs, inverter, wired=()):
+    """Each cut register drives one inverter, and a second one gives the true
+    value, also where an output is wired to the register. Returns the new
+    name of each inverter output that the first inverter replaces."""
+    renamed = {}
     for variable in inputs:
         inverted = "%s_n" % variable
         true = "%s_p" % variable
+        used = variable in wired
         for name in sorted(patch.instances):
             master, pins = patch.instances[name]
             if master == inverter and pins.get("A") == variable:
                 output = pins["Y"]
+                renamed[output] = inverted
+                used = True
                 del patch.instances[name]
                 for other, (other_master, other_pins) in patch.instances.items():
                     for pin, net in other_pins.items():
@@ -1423,9 +1556,14 @@ def buffer_inputs(patch, inputs, inverter):
             for pin, net in pins.items():
                 if net == variable:
                     pins[pin] = true
+                    used = True
+        # A variable that the new functions no longer read gets no gate.
+        if not used:
+            continue
         patch.instances["%s_invert" % variable] = (inverter, {"A": variable, "Y": inverted})
-        if any(true in pins.values() for _, pins in patch.instances.values()):
+        if variable in wired or any(true in pins.values() for _, pins in patch.instances.values()):
             patch.instances["%s_restore" % variable] = (inverter, {"A": inverted, "Y": true})
+    return renamed
 
 
 class PatchTiming:
@@ -1448,6 +1586,7 @@ class PatchTiming:
         self.gates = sorted(patch.instances)
         self.physical = {}  # gate -> spare master and pin map, once a spare is tried
         self.seed = None
+        self.limits = {}  # (master, pin load) -> longest wire within the slew limit
         self.driver = {}
         self.loads = {}
         for gate in self.gates:
@@ -1491,9 +1630,10 @@ class PatchTiming:
         worst = -1.0e9
         overload = 0.0
         near = 0.0
+        over_slew = 0.0
 
         def net_delays(net, source, cell, pin_times):
-            nonlocal wire, worst, overload, near
+            nonlocal wire, worst, overload, near, over_slew
             sinks = []
             for gate, pin in self.loads.get(net, []):
                 master, pin_map = self.physical.get(gate, (self.patch.instances[gate][0], None))
@@ -1508,6 +1648,17 @@ class PatchTiming:
             # bounding box's half perimeter.
             length *= 1.0 + self.steiner * max(0, len(sinks) - 2)
             load = self.wire_c * length + sum(sink[1] for sink in sinks)
+            # A net whose far pin would pass the slew limit counts as late,
+            # since no repair follows the patch.
+            # The limit for the next 0.1 fF of pin load up bounds the slew
+            # of any shorter net, so most nets need no table lookups.
+            pin_load = sum(sink[1] for sink in sinks)
+            routed, reach = net_wire(source, [s[0] for s in sinks])
+            key = (cell.name, math.ceil(pin_load * 10) / 10)
+            if key not in self.limits:
+                self.limits[key] = wire_limit(cell, key[1], self.wire_r, self.wire_c)
+            if routed > self.limits[key]:
+                over_slew += max(0.0, far_slew(cell, pin_load, routed, reach, self.wire_r, self.wire_c) - SLEW_LIMIT)
             # A net loaded past 70% of its driver's limit counts as late, to
             # keep slew and capacitance inside the limits without repair.
             if cell.max_cap and load > 0.7 * cell.max_cap:
@@ -1546,7 +1697,8 @@ class PatchTiming:
                 if pin in cell.outputs:
                     net_delays(net, position[gate], cell, pin_times)
         self.near = near
-        self.overload = overload
+        self.overload = overload + over_slew
+        self.over_slew = over_slew
         return worst, wire
 
 
@@ -1724,38 +1876,19 @@ def run(args):
     if not registers:
         raise SystemExit("eco_patch: every change is a term patch, which this stage does not place alone")
 
-    # The cut takes the fewest variables, in order of how many first changed
-    # nets each feeds, for which new values of the routed cone's boundary
-    # nets give the changed registers' functions.
-    ordered, counts, changed_cone = first_changed_support(cells, routed, changed, registers, hold)
-    report["changed_cone_gates"] = changed_cone
-    for size in range(1, len(ordered) + 1):
-        variables = sorted(ordered[:size])
-        boundary, routed_cone, net_support = frontier(cells, routed, registers, variables)
-        if not boundary or len(variables) > 10:
-            continue
-        try:
-            boundary_nets, points, table, old_vectors = solve(cells, routed, changed, registers, variables, boundary, hold)
-            break
-        except PatchError as error:
-            print("eco_patch: no cut on %d variables: %s" % (size, error))
-    else:
-        raise SystemExit("eco_patch: no cut found inside the routed cone")
-    report["variables"] = variables
-    print("eco_patch: cut on %s" % " ".join(variables))
-    print("eco_patch: %d boundary nets, %d load pins, routed cone %d gates"
-          % (len(boundary), sum(len(v) for v in boundary.values()), len(routed_cone)))
-    changed_nets = [net for i, net in enumerate(boundary_nets)
-                    if any(table[p][i] != old_vectors[p][i] for p in points)]
-    print("eco_patch: %d boundary nets take new functions" % len(changed_nets))
-    report["boundary_nets"] = boundary_nets
-    report["new_functions"] = changed_nets
-
-    moved = [pin for net in changed_nets for pin in boundary[net]]
+    # Each group of registers whose cones share no variable gets a cut of
+    # its own (a lookup ahead of one register stage and the adder behind it).
+    cut_groups = register_groups(routed, cells, registers, changed)
+    cuts = [find_cut(cells, routed, changed, group, hold) for group in cut_groups]
+    report["cuts"] = [{"registers": group, "variables": cut["variables"], "boundary_nets": cut["boundary_nets"],
+                       "new_functions": cut["changed_nets"], "changed_cone_gates": cut["changed_cone"]}
+                      for group, cut in zip(cut_groups, cuts)]
+    moved = [pin for cut in cuts for pin in cut["moved"]]
     if args.required is None:
         with open(args.boundary_pins, "w") as handle:
-            for variable in variables:
-                handle.write("register %s\n" % variable.split(":", 1)[1])
+            for cut in cuts:
+                for variable in cut["variables"]:
+                    handle.write("register %s\n" % variable.split(":", 1)[1])
             for instance, pin in moved:
                 handle.write("pin %s %s\n" % (instance, pin))
         print("eco_patch: %d boundary pins written for their required times" % len(moved))
@@ -1768,36 +1901,71 @@ def run(args):
     missing = [pin for pin in moved if pin not in required]
     if missing:
         raise SystemExit("eco_patch: no required time for %s" % (missing[:5],))
-    dead = dead_gates(cells, routed, routed_cone, net_support, variables, moved)
-    print("eco_patch: %d load pins move, %d gates go dead" % (len(moved), len(dead)))
 
-    os.makedirs(args.work, exist_ok=True)
     per_group = spare_mix(args.spare_mix)
     liberty_text = spare_liberty(args.spare_liberty, set(per_group))
-    index = [boundary_nets.index(net) for net in changed_nets]
-    reduced = {p: [table[p][i] for i in index] for p in points}
-    patch, counts = map_patch(variables, changed_nets, reduced, points, liberty_text, per_group, args.work, 10)
-    print("eco_patch: patch gates %s" % counts)
-    report["dead_gates"] = dead
-
-    # INPUTS AND OUTPUTS OF THE PATCH
-    input_nets = {}
-    for index, variable in enumerate(variables):
-        instance = variable.split(":", 1)[1]
-        master, pins = routed.instances[instance]
-        outputs = [pins[p] for p in cells[master].outputs if p in pins]
-        if variable.startswith("state:") and len(outputs) == 1 and cells[master].outputs[
-                [p for p in cells[master].outputs if p in pins][0]] is not None:
-            input_nets["x%d" % index] = outputs[0]
-        else:
-            raise SystemExit("eco_patch: cut variable %s is not a register with one output" % variable)
-    output_loads = {"y%d" % i: boundary[net] for i, net in enumerate(changed_nets)}
-    for net, source in patch.assigns.items():
-        if net in output_loads:
-            raise SystemExit("eco_patch: patch output %s is a wire to %s, which is not handled" % (net, source))
-
     inverter = [m for m in per_group if m.startswith("INV")][0]
-    buffer_inputs(patch, sorted(input_nets), inverter)
+    patch = PatchNetlist()
+    input_nets = {}
+    output_loads = {}
+    dead = set()
+    for cut_index, cut in enumerate(cuts):
+        folder = os.path.join(args.work, "cut_%d" % cut_index)
+        os.makedirs(folder, exist_ok=True)
+        cut_dead = dead_gates(cells, routed, cut["routed_cone"], cut["net_support"], cut["variables"], cut["moved"])
+        print("eco_patch: cut %d, %d load pins move, %d gates go dead" % (cut_index, len(cut["moved"]), len(cut_dead)))
+        dead.update(cut_dead)
+        index = [cut["boundary_nets"].index(net) for net in cut["changed_nets"]]
+        table, points = cut["table"], cut["points"]
+        reduced = {p: [table[p][i] for i in index] for p in points}
+        mapped, counts = map_patch(cut["variables"], cut["changed_nets"], reduced, points, liberty_text, per_group,
+                                   folder, 10)
+        print("eco_patch: cut %d patch gates %s" % (cut_index, counts))
+
+        # INPUTS AND OUTPUTS OF THE CUT
+        cut_inputs = {}
+        for index, variable in enumerate(cut["variables"]):
+            instance = variable.split(":", 1)[1]
+            master, pins = routed.instances[instance]
+            outputs = [pins[p] for p in cells[master].outputs if p in pins]
+            if variable.startswith("state:") and len(outputs) == 1 and cells[master].outputs[
+                    [p for p in cells[master].outputs if p in pins][0]] is not None:
+                cut_inputs["x%d" % index] = outputs[0]
+            else:
+                raise SystemExit("eco_patch: cut variable %s is not a register with one output" % variable)
+        cut_loads = {"y%d" % i: list(cut["boundary"][net]) for i, net in enumerate(cut["changed_nets"])}
+        # An output that equals an input, or another output, is a wire: its
+        # loads move to the buffered input or to the other output's net.
+        wired = set()
+        for net in sorted(mapped.assigns):
+            source = net
+            while source in mapped.assigns:
+                source = mapped.assigns[source]
+            if net not in cut_loads:
+                raise SystemExit("eco_patch: cut %d assigns %s, which is no output" % (cut_index, net))
+            if source in cut_inputs:
+                wired.add(source)
+                target = "%s_p" % source
+            elif any(source in pins.values() for _, pins in mapped.instances.values()):
+                target = source
+            else:
+                raise SystemExit("eco_patch: cut %d output %s is a wire to %s, which is not handled" % (cut_index, net, source))
+            cut_loads.setdefault(target, []).extend(cut_loads.pop(net))
+        mapped.assigns = {}
+        renamed = buffer_inputs(mapped, sorted(cut_inputs), inverter, wired)
+        for net in list(cut_loads):
+            if net in renamed:
+                cut_loads.setdefault(renamed[net], []).extend(cut_loads.pop(net))
+        prefix = "c%d_" % cut_index
+        rename = lambda net: net if net.startswith("<const") else prefix + net.strip("_")
+        for name, (master, pins) in mapped.instances.items():
+            patch.instances[prefix + name.strip("\\")] = (master, {pin: rename(net) for pin, net in pins.items()})
+        for net, routed_net in cut_inputs.items():
+            input_nets[rename(net)] = routed_net
+        for net, loads in cut_loads.items():
+            output_loads.setdefault(rename(net), []).extend(loads)
+    dead = sorted(dead)
+    report["dead_gates"] = dead
 
     # TERM PATCHES
     places = read_placement(args.placement)

@@ -77,33 +77,58 @@ exec {*}$patch_command --required $work/required.txt >@ stdout 2>@ stderr
 # The variants are timed four at a time, one thread each.
 set variants [lsort -dictionary [glob $work/edits.txt.*]]
 set variants [lsearch -all -inline -regexp $variants {\.[0-9]+$}]
+# Each variant's nets are also held to the slew limit by the drive check.
+set drive_command [list python3 $::env(FTNR_ROOT)/flow/check_patch_drive.py --routed $work/routed.v \
+    --placement $work/placement.txt --liberty {*}$::env(WC_NLDM_LIB_FILES) --wire-r $wire_r --wire-c $wire_c]
 set jobs {}
 foreach edits_file $variants {
-    lappend jobs "FTNR_EDITS=$edits_file FTNR_TRY_RESULT=$edits_file.slack $::env(OPENROAD_EXE) -exit -no_init -threads 1 $::env(FTNR_ROOT)/flow/eco_try.tcl > $edits_file.log 2>&1"
+    set drive "[join $drive_command] --edits $edits_file --report $edits_file.drive > $edits_file.drive.log 2>&1; echo \$? > $edits_file.drive_status"
+    lappend jobs "FTNR_EDITS=$edits_file FTNR_TRY_RESULT=$edits_file.slack $::env(OPENROAD_EXE) -exit -no_init -threads 1 $::env(FTNR_ROOT)/flow/eco_try.tcl > $edits_file.log 2>&1; $drive"
 }
 set script [open $work/try_variants.sh w]
 puts $script [join $jobs "\n"]
 close $script
 exec sh -c "tr '\\n' '\\0' < $work/try_variants.sh | xargs -0 -P 4 -I {} sh -c {}" >@ stdout 2>@ stderr
+# The best slack among the variants that pass the drive check is kept, and
+# the stage stops when none passes.
 set best ""
+set out [open $reports/8_1_patch_variants.txt w]
 foreach edits_file $variants {
     if {![file exists $edits_file.slack]} {
         error "placement variant [file extension $edits_file] was not timed, see $edits_file.log"
     }
+    if {![file exists $edits_file.drive_status]} {
+        error "placement variant [file extension $edits_file] was not checked for drive, see $edits_file.drive.log"
+    }
     set slack [string trim [exec cat $edits_file.slack]]
-    puts "patch variant [file extension $edits_file]: worst slack through the patch $slack ps"
-    if {$best eq "" || $slack > $best_slack} {
+    set drive [string trim [exec cat $edits_file.drive_status]]
+    if {$drive ni {0 1}} {
+        error "drive check of placement variant [file extension $edits_file] failed to run, see $edits_file.drive.log"
+    }
+    set verdict [expr {$drive == 0 ? "drive ok" : "drive over"}]
+    puts "patch variant [file extension $edits_file]: worst slack through the patch $slack ps, $verdict"
+    puts $out "[file extension $edits_file] $slack $verdict"
+    if {$drive == 0 && ($best eq "" || $slack > $best_slack)} {
         set best $edits_file
         set best_slack $slack
     }
 }
-puts "patch variant [file extension $best] kept"
-set out [open $reports/8_1_patch_variants.txt w]
-foreach edits_file $variants {
-    puts $out "[file extension $edits_file] [string trim [exec cat $edits_file.slack]]"
+if {$best eq ""} {
+    close $out
+    error "every placement variant has a patch net over the slew limit, see $work/edits.txt.*.drive"
 }
+puts "patch variant [file extension $best] kept"
 puts $out "kept [file extension $best]"
 close $out
+file copy -force $best.drive $reports/8_1_patch_drive.txt
+
+# FUNCTION OF THE KEPT PATCH
+# The changed registers' next states in the patched netlist must equal the
+# changed design's before anything is routed.
+exec python3 $::env(FTNR_ROOT)/flow/check_patch_function.py --routed $work/routed.v \
+    --changed-synth $::env(FTNR_CHANGED_SYNTH) --edits $best --changes $work/changes.json \
+    --liberty {*}$::env(WC_NLDM_LIB_FILES) > $reports/8_1_patch_function.txt 2>@ stderr
+puts [exec cat $reports/8_1_patch_function.txt]
 set edits_file $best
 source $::env(FTNR_ROOT)/flow/eco_apply.tcl
 

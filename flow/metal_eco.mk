@@ -30,9 +30,11 @@ METAL_ORFS_RESULTS  = $(FLOW_DIR)/orfs/results/asap7/ftnr/release_1.2
 METAL_SYNTH_INPUTS = $(ECO_SUMS) flow/config.mk flow/load.tcl
 METAL_PATCH_INPUTS = $(FLOW_RESULTS)/1_synth.v $(FLOW_RESULTS)/8_0_synth.v $(FLOW_RESULTS)/7_eco.odb \
 	$(FLOW_RESULTS)/7_eco.spef flow/load_corners.tcl $(wildcard constraints/*.sdc) \
-	flow/eco_flatten.tcl flow/eco_patch.tcl flow/eco_patch.py flow/eco_route.py flow/spare_mix.txt flow/load.tcl flow/config.mk
+	flow/eco_flatten.tcl flow/eco_patch.tcl flow/eco_patch.py flow/check_patch_drive.py flow/check_patch_function.py flow/eco_try.tcl flow/eco_apply.tcl \
+	flow/eco_route.py flow/spare_mix.txt flow/load.tcl flow/config.mk
 METAL_ROUTE_INPUTS = $(FLOW_RESULTS)/8_1_patch.odb flow/eco_route.tcl flow/eco_route.py flow/eco_repair.py flow/config.mk
-METAL_FINISH_INPUTS = $(FLOW_RESULTS)/8_2_route.odb flow/eco_finish.tcl $(CORNER_INPUTS)
+METAL_FINISH_INPUTS = $(FLOW_RESULTS)/8_2_route.odb $(FLOW_RESULTS)/7_eco.odb $(FLOW_RESULTS)/7_eco.spef flow/eco_finish.tcl \
+	flow/report_patch_nets.tcl flow/report_pilot_paths.tcl $(CORNER_INPUTS)
 
 .PHONY: metal-eco metal-synth
 
@@ -100,7 +102,12 @@ $(FLOW_RESULTS)/8_metal_eco.odb: $(FLOW_RESULTS)/8_metal_eco.hash
 	mkdir -p $(METAL_ORFS_RESULTS)
 	$(call metal_stage,flow/eco_finish.tcl,8_metal_eco,FTNR_INPUT=$(abspath $(FLOW_RESULTS)/8_2_route.odb) \
 		FTNR_OUTPUT=$(abspath $@.tmp) FTNR_DEF=$(abspath $(METAL_ORFS_RESULTS)/6_final.def) \
-		FTNR_NETLIST=$(abspath $(FLOW_RESULTS)/8_metal_eco.v) FTNR_SPEF=$(abspath $(FLOW_RESULTS)/8_metal_eco.spef))
+		FTNR_NETLIST=$(abspath $(FLOW_RESULTS)/8_metal_eco.v) FTNR_SPEF=$(abspath $(FLOW_RESULTS)/8_metal_eco.spef) \
+		FTNR_ECO_NETS=$(abspath $(METAL_DIR)/nets.txt))
+	$(call metal_stage,flow/report_pilot_paths.tcl,8_pilot_paths_release_1.1,FTNR_INPUT=$(abspath $(FLOW_RESULTS)/7_eco.odb) \
+		FTNR_SPEF=$(abspath $(FLOW_RESULTS)/7_eco.spef) FTNR_LABEL=release_1.1)
+	$(call metal_stage,flow/report_pilot_paths.tcl,8_pilot_paths_release_1.2,FTNR_INPUT=$(abspath $@.tmp) \
+		FTNR_SPEF=$(abspath $(FLOW_RESULTS)/8_metal_eco.spef) FTNR_LABEL=release_1.2)
 	mv $@.tmp $@
 	$(call stage_time,metal_finish,end)
 
@@ -113,3 +120,43 @@ $(FLOW_RESULTS)/8_metal_eco.gds: $(FLOW_RESULTS)/8_metal_eco.odb
 		$(FLOW_DIR)/reports/8_1_patch_spares_used.txt
 	cp $(METAL_ORFS_RESULTS)/6_1_merged.gds $@
 	$(call stage_time,metal_gds,end)
+
+# DRIVE CHECK ON A BAD INPUT
+# One spare drives a spare group 100 um away, which the check must stop.
+PATCH_DRIVE_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SS_nldm_*.lib*))
+PATCH_DRIVE_RC   = $(shell awk '/set_wire_rc -signal/ {print "--wire-r", $$4, "--wire-c", $$6}' $(FLOW_HOME)/platforms/asap7/setRC.tcl)
+
+.PHONY: patch-drive-bad patch-function-bad
+
+patch-drive-bad: $(FLOW_RESULTS)/8_1_patch.odb
+	mkdir -p build/checks
+	status=0; python3 flow/check_patch_drive.py --routed $(METAL_DIR)/routed.v --placement $(METAL_DIR)/placement.txt \
+		--edits tests/cases/patch_drive_long_net.edits --liberty $(PATCH_DRIVE_LIBS) $(PATCH_DRIVE_RC) \
+		--report build/checks/patch_drive_bad.txt > build/checks/patch_drive_bad.log 2>&1 || status=$$?; \
+	cat build/checks/patch_drive_bad.log; \
+	if [ $$status -eq 1 ] && grep -q "^check_patch_drive: eco_long driven by" build/checks/patch_drive_bad.log; then \
+	  echo "patch-drive-bad: the long net is stopped"; \
+	else \
+	  echo "patch-drive-bad: the check did not stop the long net (exit $$status)"; exit 1; \
+	fi
+
+# FUNCTION CHECK ON A BAD INPUT
+# The first moved prefilter load of the kept patch goes to another patch net.
+patch-function-bad: $(FLOW_RESULTS)/8_1_patch.odb
+	mkdir -p build/checks
+	kept=$$(sed -n 's/^kept //p' $(FLOW_DIR)/reports/8_1_patch_variants.txt); \
+	python3 -c 'import sys; lines = open(sys.argv[1]).read().split("\n"); \
+		loads = [i for i, l in enumerate(lines) if l.startswith("connect u_prefilter/") and l.split()[3].startswith("eco_")]; \
+		first = lines[loads[0]].split(); \
+		first[3] = [lines[i].split()[3] for i in loads if lines[i].split()[3] != first[3]][0]; \
+		lines[loads[0]] = " ".join(first); \
+		open(sys.argv[2], "w").write("\n".join(lines))' $(METAL_DIR)/edits.txt$$kept build/checks/patch_function_bad.edits
+	status=0; python3 flow/check_patch_function.py --routed $(METAL_DIR)/routed.v --changed-synth $(METAL_DIR)/changed_synth.v \
+		--edits build/checks/patch_function_bad.edits --changes $(METAL_DIR)/changes.json --liberty $(PATCH_DRIVE_LIBS) \
+		> build/checks/patch_function_bad.log 2>&1 || status=$$?; \
+	cat build/checks/patch_function_bad.log; \
+	if [ $$status -eq 1 ] && grep -q "s2_desired.* differs from the changed design" build/checks/patch_function_bad.log; then \
+	  echo "patch-function-bad: the moved load is caught"; \
+	else \
+	  echo "patch-function-bad: the check did not catch the moved load (exit $$status)"; exit 1; \
+	fi
