@@ -183,12 +183,13 @@ result at the ports, cycle for cycle.
      - ahead of stage 1, from ``in_pilot[4:0]`` and ``in_rail``
      - ``s1_pilot`` directly
 
-Stage 1 of the adapter (the desired output, into ``s2_desired``) had 30 ps
-of setup slack at SS in release 1.1. A patch of the lookup in the same stage
-put an inverter pair and five or six x1 spare gates in front of the adder
-and missed setup by 64 ps. The cycle before it, from the input stage's
-``in_pilot`` and ``in_rail`` registers to ``s1_pilot``, holds no logic in
-release 1.1, so release 1.2 puts the lookup there.
+In release 1.1 the path from ``s1_pilot`` through the lookup and the adder
+to ``s2_desired`` has 340 ps of setup slack at SS. A patch of the lookup in
+the same stage put an inverter pair and five or six x1 spare gates, spread
+over the west end, in front of the adder, which took about 400 ps and missed
+setup by 64 ps. The cycle before it, from the input stage's ``in_pilot`` and
+``in_rail`` registers to ``s1_pilot``, holds no logic in release 1.1 (1,047
+ps of slack), so release 1.2 puts the lookup there.
 
 
 Product stage and window word

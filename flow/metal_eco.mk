@@ -155,7 +155,7 @@ patch-function-bad: $(FLOW_RESULTS)/8_1_patch.odb
 		--edits build/checks/patch_function_bad.edits --changes $(METAL_DIR)/changes.json --liberty $(PATCH_DRIVE_LIBS) \
 		> build/checks/patch_function_bad.log 2>&1 || status=$$?; \
 	cat build/checks/patch_function_bad.log; \
-	if [ $$status -eq 1 ] && grep -q "s2_desired.* differs from the changed design" build/checks/patch_function_bad.log; then \
+	if [ $$status -eq 1 ] && grep -q "^check_patch_function: u_prefilter/.* differs from the changed design" build/checks/patch_function_bad.log; then \
 	  echo "patch-function-bad: the moved load is caught"; \
 	else \
 	  echo "patch-function-bad: the check did not catch the moved load (exit $$status)"; exit 1; \

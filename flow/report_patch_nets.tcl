@@ -32,7 +32,7 @@ proc report_patch_nets {nets_file corner path} {
         }
         set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($micron)}]
         # The command runs in the caller's frame, so it goes in as a list.
-        with_output_to_variable text [list report_net -corner $corner [string map {[ \\[ ] \\]} [$net getName]]]
+        with_output_to_variable text [list report_net -corner $corner [string map {[ \[ ] \]} [$net getName]]]
         if {![regexp {Wire capacitance: (?:\S+-)?(\S+)} $text -> wire_cap] || ![regexp {Total capacitance: (?:\S+-)?(\S+)} $text -> cap]} {
             error "no capacitance of $name in report_net: $text"
         }
