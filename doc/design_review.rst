@@ -335,6 +335,7 @@ the same way (rows H1 to H6).
        within its record's tolerance. A per-layer digest of the released
        GDS, checked before the ECO, is added with row H1's plan: a
        difference is printed layer by layer and stands in the pending list.
+       In the clean run of 555188f all 43 layers were equal.
      - ``record`` of the release 1.1 sign-off in the same run, ``make
        base-digest`` and ``make base-digest-bad``
    * - G2

@@ -220,6 +220,33 @@ so every figure on a macro path is an estimate.
      - 0
      - 33 markers by sign-off
      - 18,534
+   * - Release 1.2 (8f77e31, clean run), metal ECO with the lookup behind
+       ``s1_pilot``
+     - ECO sign-off failed on slack and electrical
+     - -64.1
+     - -180
+     - +9.1
+     - 0
+     - 0
+     - 18,534
+   * - `Release 1.2 <release_1.2.rst>`_ (555188f, clean run), release 1.1
+       layer
+     - sign-off passed, every own check passed
+     - 0 (+30.3)
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 18,534
+   * - `Release 1.2 <release_1.2.rst>`_ (555188f, clean run), metal ECO
+       with the lookup ahead of ``s1_pilot``
+     - ECO sign-off passed, every own check passed, hand-off built
+     - 0 (+29.8)
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 18,534
 
 Area is cell and macro area as placed (the first row is the synthesized
 netlist before scan). Hold is the worst hold slack before the clock tree,

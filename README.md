@@ -12,62 +12,64 @@ macros of the new release, and placed four times on the demodulator ASIC.
 ![routed block](runs/release_1.2.png)
 
 The picture is the routed block of release 1.2 (M = 4), the metal ECO of
-release 1.1 from the clean run of 8f77e31: the SRAM row along the south
+release 1.1, from the clean run of 555188f: the SRAM row along the south
 edge, prefilter and AHB slave at the west end, recursions and combiner above
 the row, with the M7 to M9 power straps over the whole strip. The red
-squares are the 120 spare cells that the ECO used.
+squares mark the spare groups whose cells the ECO used (100 spares).
 
 ## Status
 
-One `make signoff` of 8f77e31 in a fresh clone built release 1.1 from its
-own sources, signed it off, applied the release 1.2 ECO stage and signed off
-the result, in 150 minutes ([Release 1.2](runs/release_1.2.rst)).
+One `make signoff THREADS=8` of 555188f in a fresh clone with an empty
+build folder built release 1.1 from its own sources, compared it with the
+release 1.1 layer digest, signed it off, applied the release 1.2 ECO stage
+and signed off the result, in 178 minutes; `make handoff` then ran on that
+run's ECO database ([Release 1.2](runs/release_1.2.rst)). Every figure of
+this section and of the release 1.2 column below comes from that run.
+Later commits change only documentation, run records and the picture.
 
 - Release 1.1: **SIGNOFF PASS** (28 checks, `lock` judged), 18 of 18 own
-  checks. Release 1.1 stays **signed off**.
+  checks, all 43 GDS layers equal to the release 1.1 digest, recorded
+  figures equal to the committed ones. Release 1.1 stays **signed off**.
 - Release 1.2 (pilot words and the REVISION register at 0x3F8): **SIGNOFF
-  FAIL**, so it is **not signed off**. Setup at SS misses by 64.1 ps on the
-  patch path and four patch pins reach 424 ps of slew (limit 320); both
-  stand in `signoff/pending`. Routing and DRC are clean, `frozen` holds V5
-  to M9 with no cell added, removed, resized or moved, and `equiv` proves
-  the ECO netlist equal to the resynthesized release 1.2 RTL. 18 of 18 own
-  checks pass on the ECO database, and `make mask-list` finds 9 changed
+  PASS** (30 checks), nothing pending, so release 1.2 is **signed off**.
+  The pilot lookup moved a cycle ahead of `s1_pilot` (specification,
+  Metal-only ECO), and the pilot paths now have over 500 ps at SS. Setup
+  is +29.8 ps at SS on a release 1.1 path of the forward recursion, and
+  hold +2.4 ps at FF on the REVISION term's input path. `frozen` holds V5 to M9 with no cell added, removed,
+  resized or moved; 100 spares used, 163 nets routed, 88 gates swept; 18 of
+  18 own checks pass on the ECO database; `make mask-list` finds 9 changed
   masks (M1 to M5, V1 to V4).
-- `make handoff` was not run on this run's ECO database.
+- `make handoff` on that run's ECO database passed, the Liberty check at SS
+  and FF and each mode's SDC check included (see Hand-off).
 
-The table's release 1.2 column below is that of the earlier run of
-ba61a09 except where [Release 1.2](runs/release_1.2.rst) gives the run of
-8f77e31 (setup -64.1 ps, hold +9.1 ps, slew 424 ps, routing and DRC clean,
-power 70.22 mW, 120 spares used, 177 nets routed).
-
-| target | limit | release 1.1 (43aa8b7; again from ba61a09) | release 1.2 (ba61a09) | from |
+| target | limit | release 1.1 (43aa8b7; signed off again by the run of 555188f, recorded figures equal) | release 1.2 (run of 555188f) | from |
 |---|---|---|---|---|
 | throughput | 400 Msym/s (LLR pairs per us) | 400 | 400 | bench `test=workload` |
 | sample-in to LLR-out latency | at most 2,100 cycles | 1,560 (1,559 for odd arrivals), every LLR checked | 1,560, every LLR checked | bench, every run |
-| port outputs against the reference model | bit- and cycle-exact | 12 of 12 runs exact on the RTL, and on the synthesized and final netlists from 3 random starts and all ones | 12 of 12 runs exact on the release 1.2 RTL and cases, and on both netlists | bench, gatesim, [Bench runs](runs/bench_results.rst) |
+| port outputs against the reference model | bit- and cycle-exact | 12 of 12 runs exact on the RTL, and on the synthesized and final netlists from 3 random starts and all ones | 12 of 12 runs exact on the release 1.2 RTL and cases; on the synthesized and ECO netlists from 3 random starts and all ones; 48 of 48 random-start RTL runs | bench, gatesim, [Bench runs](runs/bench_results.rst) |
 | mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | 90% (27 of 30), 100% (20 of 20) | mutants |
-| coverage | 90% lines and branches | 98.7% lines, 96.7% branches | 98.7% lines, 96.7% branches | coverage |
-| core clock setup | 1.25 ns at SS, 5% OCV, 38 ps | +30.3 ps worst (SS) | +8.9 ps worst (SS), on the patch path | slack, extracted |
-| hold | 0 at every corner | +9.1 ps worst (FF) | +9.1 ps worst (FF) | slack, extracted |
-| fabric clock and shift mode | 5.0 ns func, 10 ns shift | met (shift setup +642 ps at SS) | met (shift setup +643 ps at SS) | slack |
-| slew, capacitance, port buffers | Liberty and SDC limits | met, worst slew 288 ps of 320; every port buffered | met, worst slew 288 ps; worst capacitance 19.6 of 23.0 fF on a patch gate | electrical |
+| coverage | 90% lines and branches | 98.7% lines, 96.7% branches | 98.7% lines, 96.8% branches | coverage |
+| core clock setup | 1.25 ns at SS, 5% OCV, 38 ps | +30.3 ps worst (SS) | +29.8 ps worst (SS), on a release 1.1 path; pilot paths over +500 ps | slack, extracted |
+| hold | 0 at every corner | +9.1 ps worst (FF) | +2.4 ps worst (FF), `ahb_hwrite` to `ahb_hrdata[8]` (REVISION term) | slack, extracted |
+| fabric clock and shift mode | 5.0 ns func, 10 ns shift | met (shift setup +642 ps at SS) | met (shift setup +641 ps at SS) | slack |
+| slew, capacitance, port buffers | Liberty and SDC limits | met, worst slew 288 ps of 320; every port buffered | met, worst slew 287.9 ps of 320 (patch nets at most 286.9); worst capacitance 16.6 of 23.0 fF; every port buffered | electrical |
 | clock-pin slew | 60 ps at TT | 46.5 ps | 46.5 ps | clocks |
 | static IR drop | at most 3% per rail | 0.69% (4.8 mV) from the M9 pins | 0.69% (4.8 mV) | ir |
-| DRC, LVS, routing | clean | clean, 0 router violations | LVS clean; 33 corner-spacing markers (routing) and 19 (deck) between new and held wires, open | drc, lvs, routing |
+| DRC, LVS, routing | clean | clean, 0 router violations | clean: 0 router violations, 0 of 69,849 nets open, LVS and deck clean | drc, lvs, routing |
 | equivalence, RTL match, crossings | clean | pass | pass, against the resynthesized release 1.2 RTL | equiv, rtl, crossings |
-| power |  | 70.4 mW (48.0 mW SRAMs, estimate; clock 2.9 mW) | 70.2 mW (clock 2.9 mW) | power |
-| size | about 47,000 cells, 14 macros | 67,281 synthesized at M = 4; 14 macros | 67,234 synthesized (release 1.2 RTL); the release 1.1 cells | size |
+| power |  | 70.4 mW (48.0 mW SRAMs, estimate; clock 2.9 mW) | 70.2 mW (48.0 mW SRAMs, estimate; clock 2.9 mW) | power |
+| size | about 47,000 cells, 14 macros | 67,281 synthesized at M = 4; 14 macros | 68,263 synthesized (release 1.2 RTL); the release 1.1 cells | size |
 | outline | frozen at RTL freeze, die at most 34,332 um2 | die 414.18 x 82.89 um (34,331 um2); 55.0% placed | unchanged (frozen outline, pins, pin order) | placement, goals, `make check-floorplan` |
 | SLVT share | at most 35% of cells | 21.2% | 21.2% | `make check-slvt` |
-| macros of the new release only | no `fakeram_256x128` | 12 `fakeram_256x64`, 2 `fakeram7_256x32` in the database and in the GDS | unchanged | `make check-macros-gds` |
+| macros of the new release only | no `fakeram_256x128` | 12 `fakeram_256x64`, 2 `fakeram7_256x32` in the database and in the GDS | unchanged, in the database and in the GDS | `make check-macros-gds` |
 | scan | chains of at most 800 flops | 12 chains, at most 670, all shift correctly | 12 chains, all shift correctly | `make check-scan` |
 | reset | no unknown output after reset | none in 1,600 `clk` and 399 `hclk` samples | none unknown | `make check-reset-x` |
-| clock tree | project limit: register skew 125 ps | `clk` 379 to 496 ps at SS (skew 116.4), 222 to 321 at FF (98.1); `hclk` skew 31.2 at SS; SRAMs within 18 ps of the register mean; clock tree in [Clock tree](runs/clock_tree.rst) | unchanged: `clk` skew 116.4 (SS), 98.1 (FF); no clock net touched | `make check-clock-tree` |
+| clock tree | project limit: register skew 125 ps | `clk` 379 to 496 ps at SS (skew 116.4), 222 to 321 at FF (98.1); `hclk` skew 31.2 at SS; SRAMs within 18 ps of the register mean; clock tree in [Clock tree](runs/clock_tree.rst) | unchanged: `clk` skew 116.4 (SS), 98.1 (FF); `hclk` 31.2 (SS); no clock net touched | `make check-clock-tree` |
 | timing exceptions | only crossings and scan ports | 2,488 endpoints in func, 2,464 in shift, all in the allowed classes | unchanged (2,488 and 2,464 endpoints) | `make check-exceptions` |
 | library arcs | none unmatched between corners | none used | none used | `make check-corner-arcs` |
-| routing layers | signals M1 to M7 | M2 to M7, none on M8 or M9 | M2 to M7; new wiring on M2 to M7, none on M1 | routing |
-| base layers of release 1.2 | the release 1.1 cells in their places | not applicable | 0 cells added, removed, resized or moved; 201 nets rerouted; M1 changed on those 201 nets, open | frozen |
-| spare cells | for metal-only changes | 864 in 72 groups, fixed, tied and unconnected | 85 used, 635 gates left (and the 72 tie cells and 72 flops); 87 swept gates tied low | `make check-spares` |
+| routing layers | signals M1 to M7 | M2 to M7, none on M8 or M9 | M2 to M7; new wiring on M2 to M5, none on M1 | routing |
+| base layers of release 1.2 | the release 1.1 cells in their places | not applicable | 0 cells added, removed, resized or moved; 251 nets rerouted; V5 to M9 unchanged; rebuilt base equal to the release 1.1 digest in all 43 layers | frozen |
+| spare cells | for metal-only changes | 864 in 72 groups, fixed, tied and unconnected | 100 used, 764 left (INVx4 28, NOR2x2 16, OAI21x1 14, AOI21x1 13, AOI22x1 11, NAND2x2 9, OAI22x1 9 used); 88 swept gates tied low | `make check-spares` |
 
 The SRAM views are typical only, so every figure on an SRAM path, SRAM
 power and the drop are estimates. The table of every bench run, on the RTL
@@ -88,25 +90,35 @@ Closed in release 1.1 ([Release 1.1](runs/release_1.1.rst)):
   with the derates that the integration notes give the chip, and each
   mode's SDC reads on its own with every value a number.
 
-Closed in release 1.2 ([Release 1.2](runs/release_1.2.rst)):
-- The pilot words change as a metal-only ECO: 85 spare cells
-  wired as the new pilot-bit logic, 87 gates of the old logic swept to
-  tie nets, 114 nets routed with every other net held, no cell added,
-  removed, resized or moved. The patch is computed from the two syntheses by
-  script, and both releases build from one commit.
+Closed in release 1.2 ([Release 1.2](runs/release_1.2.rst), run of 555188f):
+- The pilot words change as a metal-only ECO. The pilot lookup moves a
+  cycle ahead, from behind `s1_pilot` (stage E+1, which had no room) to
+  its input (stage E0, from `in_pilot[4:0]` and `in_rail`), so the adder
+  reads `s1_pilot` through an inverter pair. 100 spare cells are wired as
+  the new lookup and the REVISION term, 88 gates of the old lookup are
+  swept to tie nets, and 163 nets are routed with every other net held; no
+  cell is added, removed, resized or moved. The patch is computed from the
+  two syntheses by script, and both releases build from one commit.
+- Before routing, the stage checks every patch net's drive against the
+  longest wire that its driver can drive within the slew limit at SS, and
+  the patch's function against the changed design; each check was seen to
+  fail on its own bad input. The worst patch net's slew is 286.9 ps (424 ps
+  in the run of 8f77e31).
+- The rebuilt release 1.1 GDS is compared layer by layer with a committed
+  digest of the release 1.1 GDS before the ECO (all 43 layers equal), and
+  the comparison was seen to fail on a changed digest.
 - Release 1.2 has its own cases, bench, mutants and coverage on its RTL, a
   sign-off configuration (`signoff/ftnr_eco.toml`) with a frozen table
   whose start is the release 1.1 database, and its own hand-off views.
 
-Open in release 1.2 (run of 8f77e31):
-- Setup at SS misses by 64.1 ps on the patch path from the pilot index
-  registers, and four patch pins exceed the slew limit. The patch runs five
-  or six x1 spare gates in series, and a metal-only change cannot resize or
-  add cells.
+Open in release 1.2 (run of 555188f):
+- Hold at FF is +2.4 ps on `ahb_hwrite` to `ahb_hrdata[8]`, the REVISION
+  term's path (release 1.1: +9.1 ps). It passes, with little margin.
 - M5 and V4 change, because three touched nets had M5 wiring that is routed
-  again. Keeping their wiring and routing only a branch is not done.
-- The release 1.1 masks are rebuilt by the same run, not compared with a
-  digest of the released GDS.
+  again. Keeping their wiring and routing only a branch is not done
+  (design review row G2).
+- The free-track screen covers spare outputs only, not inputs that leave
+  their tie net (design review row H4); no short was found at an input.
 
 Release 1.0 closed the frozen outline, the library arcs at FF, the scan
 order by clock leaf, the exception table, the reset cases, the CI installs
@@ -124,8 +136,9 @@ release:
   routing. No sink sees it, and the tree has no non-default rule.
 - The clock gates are not moved towards their sinks and the tree uses one
   buffer size; neither was tried.
-- The FF Liberty check passes with 2.6 ps of margin, and the hand-off SDCs
-  were read in OpenROAD only. The models carry no derate, since
+- The FF Liberty check passes with 2.6 ps of margin in release 1.1 (1.8 ps
+  at SS and FF in release 1.2), and the hand-off SDCs were read in
+  OpenROAD only. The models carry no derate, since
   `write_timing_model` leaves it out, so the chip must apply the derates of
   the integration notes.
 - Three mutants survive. Each is shown to change no port output: bit 0 of
@@ -138,6 +151,8 @@ release:
   assertions), so the four-state reset run uses the netlist.
 - The SRAM cells of the GDS are empty, since the platform has no layout of
   the fakerams; the chip merges the memory release's layout.
+- The spare cells' pins are not landed above M1, so every metal-only
+  change lands new VIA12s on M1 pins, and the spare mix has no MUX2.
 
 ## Hand-off
 
@@ -146,13 +161,16 @@ database into `build/handoff/`: the merged GDS, a LEF abstract, Liberty
 models at SS, TT and FF, the netlist with and without physical cells, the
 SPEF, each mode's SDC, the pin order and the macro placement. The
 integration notes (doc/integration.rst) tell the chip team how to use them.
-None of these files is committed. For release 1.2, `make handoff` ran on the
-ECO database of the first ECO build, whose netlist is identical to that of
-the clean run of ba61a09 and whose sign-off figures equal it. Its checks
-passed: the Liberty models at SS and FF against the block's own timing with
-the chip's derates (84 arcs each, worst optimism -5.52 and -2.65 ps, as in
-release 1.1), each mode's SDC on its own (port slacks within 0.002 ps of
-sign-off), the LEF, and the pin and macro tables, which did not change.
+None of these files is committed. For release 1.2, `make -j4 handoff` ran
+on the ECO database of the clean run of 555188f (the one signed off above),
+with that run's sign-off parasitics and Liberty copies, and passed: the
+Liberty models at SS and FF against the block's own timing with the chip's
+derates (84 arcs each, worst optimism -1.80 and -1.82 ps, against -5.52 and
+-2.65 ps for release 1.1), each mode's SDC at SS and FF read on its own
+without the sign-off tool's files (port slacks within 0.0009 ps of
+sign-off), the LEF (147 signal pins on M4 and M5), and the pin and macro
+tables, which did not change. Each Liberty model is written in a session
+of its own corner, from constraints without the clock port's driving cell.
 
 ## Layout of the repository
 
@@ -198,7 +216,7 @@ that database, each also on its bad inputs (`make final-checks`), and builds
 the release 1.2 metal ECO on it meanwhile (`make metal-eco`). It then runs
 `signoff run signoff/ftnr_eco.toml --record` and the own checks on the ECO
 database (`make eco-final-checks`). From a clean checkout it takes about
-2 hours 20 minutes on 8 threads (140 minutes for ba61a09). `make handoff` then builds the hand-off views of release
+3 hours on 8 threads (178 minutes for 555188f, bad-input checks included). `make handoff` then builds the hand-off views of release
 1.2; `make handoff HANDOFF_STAGE=7_eco HANDOFF_SIGNOFF=build/signoff/full`
 builds those of release 1.1.
 
