@@ -53,10 +53,13 @@ V8 and M9, each with 0 changes: 0 cells added, removed, resized or moved,
 251 nets rerouted (163 routed, 88 removed with their swept drivers).
 ``routing``: 0 of 69,849 signal nets open, 0 violations, 0 shorts.
 ``equiv``: 7,748 of 7,748 registers and 48 of 48 outputs proved equal to
-the resynthesized release 1.2 RTL. ``bench`` (16 items) and ``gatesim``
-(24 items) pass on the ECO netlist; ``lvs``, ``drc`` (258 rules, the 17
-classes that stock blocks break not judged), ``mutants``, ``coverage``,
-``faults``, ``ir`` and ``power`` pass.
+the resynthesized release 1.2 RTL. ``bench`` (16 items) passes on the
+release 1.2 RTL and ``gatesim`` (24 items) on its synthesized netlist and
+the ECO netlist, each from three random starts and all ones. ``lvs``,
+``drc``, ``mutants``, ``coverage``, ``faults``, ``ir`` and ``power`` pass.
+The ``drc`` deck ran 258 rules on 76 of the die's 378 windows (sign-off's
+own sample), and 45,108 markers in 17 rule classes that stock blocks break
+too are not judged; the deck was not run on the other windows.
 
 Before and after
 ----------------
@@ -120,11 +123,11 @@ Before and after
      - SIGNOFF PASS (30 checks)
 
 The cause of the setup miss was the place of the lookup, not its mapping:
-the three earlier attempts placed and mapped a patch in stage E+1, which
-had 30 ps in release 1.1 (340 ps on the pilot paths themselves, against
-the period's share of the adder). Release 1.2 looks the pilot symbols up a
-cycle earlier, where the path from the input unit to ``s1_pilot`` had over
-a nanosecond (specification, Metal-only ECO).
+the three earlier attempts mapped and placed a patch in stage E+1, where
+the release 1.1 pilot paths had 340 ps, and the patch's inverter pair and
+five or six x1 spares took about 400 ps. Release 1.2 looks the pilot
+symbols up a cycle earlier, where the path from the input unit to
+``s1_pilot`` had over a nanosecond (specification, Metal-only ECO).
 
 Timing through the patch
 ------------------------
@@ -176,10 +179,13 @@ ECO stage
 ---------
 
 The stage is scripted end to end (``make metal-eco``); no list or netlist
-was edited by hand. The changed registers fall into two groups, each cut
-apart: the five ``s1_pilot`` flops, whose new next state is a function of
-the six ``in_pilot[4:0]`` and ``in_rail`` bits, and the two read data bits
-of the REVISION term. 24 placement variants were mapped and timed with
+was edited by hand. The 14 changed registers fall into three parts: the
+five ``s1_pilot`` flops, whose new next state is a function of the six
+``in_pilot[4:0]`` and ``in_rail`` bits (the new lookup); the seven
+``s2_desired`` flops, whose cut at the adder's inputs finds single
+``s1_pilot`` bits, so that the adder's inputs are wired to ``s1_pilot``
+through an inverter pair; and the two read data bits of the REVISION
+term. 24 placement variants were mapped and timed with
 placement parasitics, from +424.3 to +545.4 ps on the patch; one (.15)
 failed the drive check and was dropped; .13 (+545.4 ps) was kept.
 
@@ -199,16 +205,17 @@ moved to another patch net) was caught: ``s1_pilot[0]`` differed in 276 of
 Route (``eco_route.txt``): 163 nets listed and routed with 69,600 nets
 held, 0 router violations, 0 listed nets open, 0 instances changed, 0
 other nets changed, 0 block vias added; new vias M1-M2 1,267, M2-M3 3,381,
-M3-M4 2,032, M4-M5 453. The repair found 77 markers on listed nets (76
-Corner Spacing line ends and one more), repaired 76 and left 0; one Corner
-Spacing on M3 was found after repair and not again in its own box, and
-sign-off's ``routing`` and ``drc`` found none. Three touched nets had M5
+M3-M4 2,032, M4-M5 453. The repair found 77 Corner Spacing markers on
+listed nets, repaired 76 (65 line ends extended, 11 end patches dropped),
+one went with a nearby repair, and none was left; one Corner Spacing on M3
+was found after repair and not again in its own box, and sign-off's
+``routing`` and ``drc`` found none. Three touched nets had M5
 wiring and are routed again (``8_1_patch_upper_nets.txt``: ``net7``,
 ``u_ahb_regs/_1380_``, ``u_prefilter/_00117_``), so V4 and M5 change.
 
 Existing nets that the patch changed, 41 in all, none a clock net (their
-drivers are flops' QN, inverters, port buffers and AHB decode gates; the clock tree's
-nets are in no list, and ``frozen`` ``clock_tree`` passed):
+drivers are flops' QN, inverters, port buffers and AHB decode gates; the
+clock tree's nets are in no list, and ``frozen`` ``clock_tree`` passed):
 
 - ``in_pilot[4:0]`` and ``in_rail`` flop outputs (``u_input/_021_`` to
   ``_025_``, ``u_input/_010_``): each gains one INVx4 input of the new
@@ -218,9 +225,10 @@ nets are in no list, and ``frozen`` ``clock_tree`` passed):
   its ``s1_pilot`` D pin, which now takes the lookup's output; their other
   loads stay.
 - The five ``s1_pilot`` QN nets (``u_prefilter/_01687_``, ``_01686_``,
-  ``_01685_``, ``_00116_``, ``_00117_``): each gains the inverter pair that
-  feeds the adder, and loses the old lookup's gates or placement buffers,
-  which are swept.
+  ``_01685_``, ``_00116_``, ``_00117_``): each gains one INVx4 input, the
+  first of the pair that feeds the adder, and loses the old lookup's gates
+  (``_00117_``, 11) or a placement buffer (the other four), which are
+  swept.
 - ``s1_rail`` QN (``u_prefilter/pilot_word[16]``) and its inverter's
   output (``u_prefilter/_03761_``): lose 5 and 10 gates of the old lookup;
   their other loads stay.
@@ -242,8 +250,9 @@ M1 0.08 (via landings, 445 polygons), V1 0.43, M2 25.87, V2 1.43, M3
 40.19, V3 0.98, M4 48.18, V4 0.26, M5 5.27; every other layer, V5 to M9
 and every pin and label layer, unchanged. ``make base-digest`` found all 43
 layers of the rebuilt ``7_eco.gds`` equal to the committed digest of the
-release 1.1 GDS (``signoff/release_1.1_layers.txt``, from the clean run of
-8f77e31), so the ECO stands on the released masks as recorded.
+release 1.1 GDS (``signoff/release_1.1_layers.txt``, generated from the
+release 1.1 GDS of the clean run of 8f77e31), so the ECO's base is that
+GDS, layer by layer.
 
 Hand-off
 --------
@@ -277,8 +286,10 @@ What failed or went unchecked
   their tie net (design review row H4). No short was found at an input.
 - The upper wiring of touched nets is routed again rather than kept
   (design review row G2): M5 and V4 change on three nets.
-- The Liberty check's margin fell to 1.8 ps at SS and FF (release 1.1:
-  5.5 and 2.6 ps). The arcs that set it were not traced in this run.
+- The Liberty check's margin fell to 1.80 ps at SS and 1.82 ps at FF
+  (release 1.1: 5.52 and 2.65 ps), both on the falling setup arc of
+  ``ahb_hwrite``, which the REVISION term reads. It passes; why the chip's
+  derates cover this arc by less than before was not traced.
 - ``record`` compares nothing under ``--record``; the release 1.1 figures
   were compared with the committed file by its diff, as above.
 - The pilot path figures are from the flow's extraction, not sign-off's;

@@ -55,7 +55,7 @@ Later commits change only documentation, run records and the picture.
 | slew, capacitance, port buffers | Liberty and SDC limits | met, worst slew 288 ps of 320; every port buffered | met, worst slew 287.9 ps of 320 (patch nets at most 286.9); worst capacitance 16.6 of 23.0 fF; every port buffered | electrical |
 | clock-pin slew | 60 ps at TT | 46.5 ps | 46.5 ps | clocks |
 | static IR drop | at most 3% per rail | 0.69% (4.8 mV) from the M9 pins | 0.69% (4.8 mV) | ir |
-| DRC, LVS, routing | clean | clean, 0 router violations | clean: 0 router violations, 0 of 69,849 nets open, LVS and deck clean | drc, lvs, routing |
+| DRC, LVS, routing | clean | clean, 0 router violations | clean: 0 router violations, 0 of 69,849 nets open, LVS clean, deck clean on the 76 of 378 windows that it ran | drc, lvs, routing |
 | equivalence, RTL match, crossings | clean | pass | pass, against the resynthesized release 1.2 RTL | equiv, rtl, crossings |
 | power |  | 70.4 mW (48.0 mW SRAMs, estimate; clock 2.9 mW) | 70.2 mW (48.0 mW SRAMs, estimate; clock 2.9 mW) | power |
 | size | about 47,000 cells, 14 macros | 67,281 synthesized at M = 4; 14 macros | 68,263 synthesized (release 1.2 RTL); the release 1.1 cells | size |
@@ -137,8 +137,8 @@ release:
 - The clock gates are not moved towards their sinks and the tree uses one
   buffer size; neither was tried.
 - The FF Liberty check passes with 2.6 ps of margin in release 1.1 (1.8 ps
-  at SS and FF in release 1.2), and the hand-off SDCs were read in
-  OpenROAD only. The models carry no derate, since
+  at SS and FF in release 1.2, on the setup arc of `ahb_hwrite`), and the
+  hand-off SDCs were read in OpenROAD only. The models carry no derate, since
   `write_timing_model` leaves it out, so the chip must apply the derates of
   the integration notes.
 - Three mutants survive. Each is shown to change no port output: bit 0 of
