@@ -208,7 +208,7 @@ takes the flow through placement with its own checks, runs
 targets, and runs the project's own checks (`check-macros`, `check-slvt`,
 `check-scan`, `check-reset-x`, `check-exceptions`, `check-corner-arcs`,
 `check-spares`) on
-the placed database. It takes about 24 minutes.
+the placed database. It takes about 28 minutes (27.7 for 135340f).
 
 `make signoff` rebuilds every stage whose inputs changed, to the release
 1.1 GDS, runs `signoff run signoff/ftnr.toml --record` and every own check on
