@@ -17,6 +17,7 @@
     "rtl/ftnr_combiner.sv",
     "rtl/ftnr_reorder.sv",
     "rtl/ftnr_config_load.sv",
+    "rtl/ftnr_revision.sv",
     "rtl/ftnr_ahb_regs.sv",
     "rtl/ftnr.sv"
   ],

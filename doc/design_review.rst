@@ -13,7 +13,10 @@ to E8). The first sign-off run of release 1.2 showed five more faults (rows F1
 to F5), and the changed plan that answers them, with the REVISION register,
 was reviewed again (rows G1 to G8). Moving the pilot lookup ahead of
 ``s1_pilot`` changed the plan of release 1.2 again, and that plan was reviewed
-the same way (rows H1 to H6).
+the same way (rows H1 to H6). Release 1.3, a base-layer respin with the
+release 1.2 function in the sources, revision cells, a new clock tree and a
+rebuild of releases 1.1 and 1.2 from their own commit, was reviewed the same
+way (rows J1 to J12).
 
 .. list-table::
    :header-rows: 1
@@ -453,3 +456,113 @@ the same way (rows H1 to H6).
        16 must read 0, and the reads of 0x3F8 in the ``ahb`` and
        ``fabric_reset`` cases expect exactly 0x00000102.
      - ``test=ahb`` and ``test=fabric_reset`` of release 1.2
+   * - J1
+     - A later release that changes REVISION (0x103 to 0x104 flips bits 0,
+       1 and 2) would go through the metal ECO stage of release 1.2, which
+       compares the two netlists register by register and patches the read
+       data bits with spares, as it did for release 1.2's REVISION term. No
+       step of that stage moves a net from one tie pin to the other, and
+       both cells are ``dont_touch``.
+     - serious
+     - Open. The specification now says that a bit is flipped by a pin move
+       on the routed database, which lifts ``dont_touch`` on the pair and
+       the bit net, moves the pin, routes the bit net on M2 and restores
+       ``dont_touch``, ahead of the register comparison. That step is not
+       written yet, since the ECO scripts are not part of the release 1.3
+       tree, and no flip has been routed, so the mask set M1, V1 and M2 is
+       an expectation.
+     - not covered yet
+   * - J2
+     - The open pin of a revision pair carries no via, so other nets' M2
+       wiring can cover it. ``dont_touch`` on the pair was set only at
+       placement.
+     - serious
+     - Each open revision and spare output gets an M2 obstruction over the
+       middle of its M1 pin shapes from global route to the ECO stage,
+       which removes them before it writes the shipped database. The cells
+       are ``dont_touch`` from placement on, ahead of the first tie fanout
+       repair in global routing. ``make check-spare-tracks`` counts the
+       free M2 tracks at the 32 open revision outputs as well as at the
+       spares.
+     - ``make check-spare-tracks`` on the routed release 1.3 database
+   * - J3
+     - The release 1.2 ECO gives each undecided output 5 s of Yices. Rebuilt
+       beside release 1.3 on a loaded machine, an output decided in 4 s
+       before may time out, be left unpatched and give a different GDS.
+     - serious
+     - Not changed, since the release 1.2 scripts are the signed ones and
+       are rebuilt as they are. A difference shows in the release 1.2 layer
+       digest, which is compared in every ``make signoff``, and in the
+       copy's own equivalence check.
+     - ``make release-digest`` in ``make signoff``
+   * - J4
+     - A thread count given on the command line of ``make signoff`` passes
+       to the copy's make through ``MAKEFLAGS``, and a change of tools or
+       platform changes the digests, with nothing to say why.
+     - serious
+     - The copy's make starts with ``MAKEFLAGS``, ``MFLAGS``, ``MAKELEVEL``
+       and ``MAKEOVERRIDES`` cleared and ``THREADS=8`` given. The tool
+       versions and a hash of the platform are committed beside the
+       digests (``signoff/release_tools.txt``) and compared before the
+       rebuild, which fails that step on a difference and still builds.
+       The digests are of merged polygons, so record order does not count.
+     - ``make release-tools``, ``make release-tools-bad``
+   * - J5
+     - A ``git archive`` copy inside the work tree answers git queries with
+       the release 1.3 commit.
+     - minor
+     - The copy is a detached ``git worktree`` of the full hash, and its
+       tree hash is checked before the build.
+     - ``make release-src``
+   * - J6
+     - The copy's lock check is reported as not applicable.
+     - minor
+     - Not changed. The copy has no lock folder beside it, and the build
+       must not name one. Its locked limits file is compared byte for byte
+       with this tree's, whose lock check release 1.3 runs.
+     - ``make release-src``, sign-off of release 1.3 (lock)
+   * - J7
+     - With gates at their sinks, gated ``hclk`` registers sit one gate
+       stage behind ungated ones under the tree builder's leaves.
+     - minor
+     - Not changed. The estimate in the clock tree stage gave 23.6 ps of
+       ``hclk`` skew at SS against the 31.2 ps of release 1.1.
+     - ``make check-clock-tree`` on the routed release 1.3 database
+   * - J8
+     - The plan named ``ICGx2`` and ``ICGx4`` gates in two places, counted 6
+       cells where its list gave 7, and gave figures measured before the
+       feed buffers were added.
+     - minor
+     - The specification names ``ICGx4`` for register gates and ``ICGx5``
+       for SRAM gates in both places and 7 cells, and gives the figures of
+       the tree with feed buffers.
+     - clock tree stage of release 1.3 (``4_1_cts_tree``)
+   * - J9
+     - Stitching the chains again by leaf may end a chain on a
+       synchronizer's first stage.
+     - minor
+     - Not changed. The chain ends are kept by the restitch, and sign-off's
+       ``crossings`` fails a chain that ends on a first stage.
+     - sign-off of release 1.3 (crossings)
+   * - J10
+     - A patch that flips the wrong revision bit passes the mask list and
+       the equivalence with the patched RTL.
+     - minor
+     - The REVISION value of each release is given once in the
+       specification, and the bench's ``ahb`` and ``fabric_reset`` cases
+       read 0x3F8 against it on the final netlist.
+     - gatesim on the final netlist
+   * - J11
+     - The SRAM limit held the SRAM mean to the register mean, so seven
+       macros 25 ps early and seven 25 ps late would pass.
+     - minor
+     - Every SRAM clock pin must lie within 20 ps of the register mean at SS
+       and at FF.
+     - ``make check-clock-tree``
+   * - J12
+     - Fewer routing tracks over a spare group limit how many tracks are
+       used, not which, so the tracks over an output pin can still fill.
+     - minor
+     - The M2 obstructions of row J2 hold the tracks over the middle of each
+       open spare output during routing.
+     - ``make check-spare-tracks``

@@ -15,9 +15,10 @@ Measured figures come from the routed database of commit 734e5e0 (release 1.0) a
 sign-off run. They stand only in the tables and paragraphs that name that
 run, so that a later run can replace them in place.
 
-Release 1.2 is handed over. It changes the pilot words (see the interface
-document, Frames and pilots) by a metal-only ECO of release 1.1, so the chip
-sees the following.
+Release 1.3 is handed over. It is a respin of all layers with the function
+of release 1.2, which was a metal-only ECO of release 1.1 (new pilot words
+and a REVISION register), so the chip sees the following against release
+1.1.
 
 .. list-table::
    :header-rows: 1
@@ -26,25 +27,23 @@ sees the following.
    * - view
      - change from release 1.1
    * - ``ftnr.lef``, ``pins.csv``, ``macros.csv``
-     - none: the same outline, pins, pin order, obstructions and macro
-       placement
+     - none in outline, pin names, pin shapes, pin order and macro masters
+       and places. ``make handoff-pins`` compares them with the committed
+       release 1.1 table (``signoff/release_1.1_pins.txt``).
    * - ``ftnr.gds``
-     - new: the same cells in the same places, fill included, with new
-       wiring on M2 to M7 and new VIA12 landings on the pins of the changed
-       nets
+     - new: every layer, with a new clock tree
    * - ``ftnr.v``, ``ftnr_physical.v``
-     - new: spare cells used and old pilot logic tied off as spares, no cell
-       added or removed
+     - new
    * - ``ftnr.spef``
      - new
    * - ``ftnr_ss.lib``, ``ftnr_tt.lib``, ``ftnr_ff.lib``
-     - new, written from the release 1.2 database and checked against its
+     - new, written from the release 1.3 database and checked against its
        own timing, as in the section Timing models
    * - SDCs
      - none in content
-   * - register map, ID register
-     - none, so software cannot tell release 1.1 from 1.2 by reading the
-       block
+   * - register map
+     - REVISION at 0x3F8 reads 0x00000103 (release 1.2: 0x00000102, release
+       1.1: 0, the value of an unmapped word)
 
 The measured figures below are those of the runs that they name.
 

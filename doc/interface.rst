@@ -123,7 +123,7 @@ as -1.
    * - 1.1
      - ``32'h9E3779B9``
      - ``32'h7F4A7C15``
-   * - 1.2
+   * - 1.2, 1.3
      - ``32'h5A827999``
      - ``32'h6ED9EBA1``
 
@@ -133,7 +133,8 @@ and a frame start may fall at any point of the detector's windows.
 
 Release 1.2 is a metal-only ECO of release 1.1 that changes these words and
 adds the REVISION register. Its ports and its other registers are those of
-release 1.1, the ID register included.
+release 1.1, the ID register included. Release 1.3 has the function of release
+1.2 and differs only in the REVISION value.
 
 
 Register map
@@ -203,7 +204,7 @@ addresses. Bits not listed read 0 and are ignored on write.
    * - 0x3F8
      - ``REVISION``
      - R
-     - 0x00000102
+     - 0x00000103
      - release, major number in bits 15:8 and minor number in bits 7:0
    * - 0x3FC
      - ``ID``
@@ -224,8 +225,9 @@ decides each new bit through h[4]. With a minimum-phase target such as
 (14, 10, 5, 2, 0) it loses the true state, and in the reference model's
 workload the hard-decision error rate rose from 1.2% to 27%.
 
-REVISION is present from release 1.2 on. In release 1.1 its address is
-unmapped and reads 0, so software tells the releases apart by reading it.
+REVISION is present from release 1.2 on. It reads 0x00000102 in release 1.2
+and 0x00000103 in release 1.3. In release 1.1 its address is unmapped and reads
+0, so software tells the releases apart by reading it.
 
 STATUS fields:
 

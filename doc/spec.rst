@@ -22,6 +22,52 @@ interface document; this document covers the inside.
    :depth: 1
 
 
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 62
+
+   * - release
+     - kind
+     - change
+   * - 1.1
+     - base layers
+     - first release on the new SRAM release
+   * - 1.2
+     - metal-only ECO of 1.1
+     - pilot words ``32'h5A827999`` and ``32'h6ED9EBA1``, pilot lookup one
+       cycle earlier, REVISION register at 0x3F8 reading 0x00000102
+   * - 1.3
+     - base-layer respin
+     - the function of 1.2 in the sources, REVISION from revision cells,
+       reading 0x00000103
+
+The ports, the latency and every register other than REVISION are the same
+in all three releases.
+
+Rebuild of releases 1.1 and 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sources of this tree are release 1.3. Releases 1.1 and 1.2 are rebuilt
+from commit e29988e, the tree that signed both off, so that every source,
+script and setting is the signed one. ``make releases`` checks that the
+commit and its tree hash are in the clone's history, writes the commit
+with ``git archive`` into ``build/release_1.2/src`` and runs that copy's
+own ``make signoff`` at 8 threads, the count that the digests were made
+at. That run builds release 1.1, compares its GDS with the release 1.1
+layer digest, signs it off, applies the release 1.2 metal ECO and signs
+that off. The main tree then compares the rebuilt release 1.2 GDS with its
+own digest (``signoff/release_1.2_layers.txt``), and the copy's recorded
+figures with those committed in e29988e. A layer that differs is printed
+and stands as a pending row. A shallow clone cannot rebuild the two
+releases, and ``make releases`` stops. The copy has no lock folder beside
+it, so sign-off reports its lock check as not applicable. Its locked
+limits file is compared byte for byte with this tree's, whose lock check
+release 1.3 runs. Release 1.3 builds alongside at 6 threads.
+
+
 Units and data flow
 -------------------
 
@@ -65,6 +111,8 @@ Units and data flow
      - SRAM wrappers with the macro clock gated by the chip enable
    * - ``ftnr_clock_gate``, ``ftnr_sync``, ``ftnr_reset_sync``
      - clock gate and synchronizer wrappers
+   * - ``ftnr_revision``
+     - REVISION word from tie cell pairs, inside ``ftnr_ahb_regs``
 
 The core works on a slot grid. A slot is two core cycles. The rail I work of
 a slot is done in its first cycle and the rail Q work in its second, so every
@@ -144,52 +192,19 @@ symbols only:
   s and discards every update from slots before s that has not been applied.
 
 The pilot symbols are bit n of two fixed 32-bit words, bit 0 first: x(n) = +1
-for a 0 bit and -1 for a 1 bit. Each release has its own words.
+for a 0 bit and -1 for a 1 bit. The words are ``32'h5A827999`` on rail I and
+``32'h6ED9EBA1`` on rail Q (the ``PILOT_I`` and ``PILOT_Q`` constants of
+``ftnr_prefilter``). Release 1.1 used ``32'h9E3779B9`` and ``32'h7F4A7C15``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - release
-     - rail I word
-     - rail Q word
-   * - 1.1
-     - ``32'h9E3779B9``
-     - ``32'h7F4A7C15``
-   * - 1.2
-     - ``32'h5A827999``
-     - ``32'h6ED9EBA1``
-
-Release 1.2 changes these words, as a metal-only ECO of the release 1.1
-layout (the two ``PILOT_I`` and ``PILOT_Q`` constants of ``ftnr_prefilter``).
-The same ECO adds the read-only REVISION register of the interface to the read
-multiplexer of ``ftnr_ahb_regs``.
-
-The two releases look the symbols up in different cycles, with the same
-result at the ports, cycle for cycle.
-
-.. list-table::
-   :header-rows: 1
-
-   * - release
-     - ``s1_pilot[4:0]`` holds
-     - lookup
-     - desired-output adder reads
-   * - 1.1
-     - pilot index n (``in_pilot[4:0]``)
-     - in stage 1, from ``s1_pilot`` and ``s1_rail``
-     - the lookup
-   * - 1.2
-     - symbols n-4 to n (bit 4 - i is symbol n - i)
-     - ahead of stage 1, from ``in_pilot[4:0]`` and ``in_rail``
-     - ``s1_pilot`` directly
-
-In release 1.1 the path from ``s1_pilot`` through the lookup and the adder
-to ``s2_desired`` has 340 ps of setup slack at SS. A patch of the lookup in
-the same stage put an inverter pair and five or six x1 spare gates, spread
-over the west end, in front of the adder, which took about 400 ps and missed
-setup by 64 ps. The cycle before it, from the input stage's ``in_pilot`` and
-``in_rail`` registers to ``s1_pilot``, holds no logic in release 1.1 (1,047
-ps of slack), so release 1.2 puts the lookup there.
+The symbols are looked up in E0, the cycle from edge E to E + 1 of the timing
+plan, from the input stage's ``in_pilot[4:0]`` and ``in_rail`` registers. ``s1_pilot[4:0]`` holds
+symbols n-4 to n (bit 4 - i is symbol n - i), and the desired-output adder
+reads it directly. E0 holds no other logic (1,047 ps of setup slack at SS in
+release 1.1). Release 1.1 registered the pilot index in ``s1_pilot`` and
+looked the symbols up in stage 1, in front of the adder, with the same result
+at the ports. That path had 340 ps of slack, and the metal ECO of release 1.2
+could not patch a new lookup into it (its spare gates took about 400 ps), so
+release 1.2 moved the lookup to E0.
 
 
 Product stage and window word
@@ -688,10 +703,12 @@ needs no hold buffer for skew. Before this order, 4,316 of the 7,685 hold
 buffers of the signed-off database of 1568451 drove a scan-in pin, and
 another 3,139 drove further hold buffers on such paths.
 
-The clock gates of register groups are placed as ``ICGx1_ASAP7_75t_R`` and
-take ``ICGx2_ASAP7_75t_L`` before the tree is built, and the SRAM gates take
-``ICGx4_ASAP7_75t_L``. The function is the same, and the stronger cells cut
-the gated branches' insertion delay.
+The clock gates of register groups are placed as ``ICGx1_ASAP7_75t_R``.
+Before the tree is built they take ``ICGx4_ASAP7_75t_L`` and are copied
+until every copy clocks at most 20 registers within 30 um, and the SRAM
+gates take ``ICGx5_ASAP7_75t_L`` (see Clocking). The function is the same.
+A copy has the same clock, enable and test enable nets as its gate, so
+``equiv`` pairs every register with an equal gated clock.
 
 
 Floorplan
@@ -762,16 +779,13 @@ which both the placement stage and the check read.
      - 1
    * - nor
      - ``NOR2x2_ASAP7_75t_L``
-     - 1
+     - 2
    * - aoi21, oai21
      - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
      - 1 each
    * - aoi22, oai22
      - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
      - 1 each
-   * - xor
-     - ``XOR2x2_ASAP7_75t_L``
-     - 1
    * - ao22
      - ``AO22x2_ASAP7_75t_L``
      - 1
@@ -782,8 +796,15 @@ which both the placement stage and the check read.
 The gates are of a strength that can drive a long net. The AOI and OAI cells
 of the library go no higher than x1. The library has no 2-input multiplexer,
 so ``AO22x2`` with one of the group's inverters on the select stands in for
-one. The XOR is the LVT cell, since the RVT XOR2 and XNOR2 are barred
-(Libraries and corners).
+one. Release 1.2's ECO used 100 spares (``INVx4`` 28, ``NOR2x2`` 16,
+``OAI21x1`` 14, ``AOI21x1`` 13, ``AOI22x1`` 11, ``NAND2x2`` 9, ``OAI22x1``
+9) and no XOR, AO22 or flop. The NOR2 was the kind that ran shortest near
+the change, so from release 1.3 on each group carries two NOR2 in place of
+the XOR, which the AOI and OAI cells can build where one is needed. The
+count stays at 864, about 1.2% of the cells, since release 1.2 used an
+eighth of them. The drive rule of release 1.2 is kept: before routing, a
+metal ECO holds each patch net's wire to what its driving spare can drive
+within the slew limit at SS.
 
 Placement spreads the groups over the standard-cell area in proportion to
 the logic. The west end (127.7 um) is cut into 6 bins of 21.3 um at full
@@ -816,16 +837,27 @@ the table of the same build, connected at an output, or has an input that
 is not on a tie output, or when a gate, tie cell or tie net is not
 ``dont_touch``. It reports the count by master and by region.
 
+Global routing gets half of the M2 and M3 tracks over each spare group, so
+that other nets leave tracks free at the spares' inputs and outputs for a
+metal-only ECO. Release 1.2 had to leave out spares whose output pin had
+fewer than three free M2 tracks. ``make check-spare-tracks`` counts, on the
+routed database, the M2 tracks over the middle of every pin of every
+unused spare that no other net's wiring covers, and fails when a pin has
+fewer than the minimum in ``scripts/spares.mk``.
+
 
 Metal-only ECO
 --------------
 
 A change of function after the base layers are ordered is made on the
-routed database of the release it changes, in the ECO stage of the flow
-(``make metal-eco``). The changed sources are a patch in ``eco/`` that make
-applies to a copy of the frozen ones, so the frozen release still builds
-from its own sources in the same build. Release 1.2 (the pilot words and the
-REVISION register) is the first such change.
+routed database of the release it changes, in an ECO stage of the flow.
+Release 1.2 (the pilot words and the REVISION register) is the first such
+change. Its changed sources were a patch that make applied to a copy of the
+frozen ones, and its stage is the ``make metal-eco`` of commit e29988e,
+which ``make signoff`` still runs to rebuild release 1.2 (see Rebuild of
+releases 1.1 and 1.2). Release 1.3 folds that function into the sources,
+so the stage's scripts are not part of this tree. A metal-only release of
+1.3 takes them from that commit with its own patch. The method is:
 
 - Both sources are synthesized with the same settings. Register names
   match between them. The registers whose next state differs are found by
@@ -962,6 +994,31 @@ mask-list``) names the masks that change.
 The stage writes the spares used, the gates swept and the nets routed to
 ``8_1_patch_*`` and ``eco_route.txt`` in the flow's reports.
 
+Revision cells
+~~~~~~~~~~~~~~
+
+REVISION reads 0x00000103 in release 1.3. Every bit k of it comes from a pair
+of tie cells in ``ftnr_revision``, a ``TIEHIx1_ASAP7_75t_R``
+(``g_bit[k].u_high``, pin H) and a ``TIELOx1_ASAP7_75t_R``
+(``g_bit[k].u_low``, pin L). The bit's net is on the output of the cell that
+gives its value, and the other cell's output is left open. Both cells carry
+the ``keep`` attribute, so synthesis keeps all 64. The flow places each pair
+side by side and holds both cells with ``dont_touch``.
+
+A later metal-only release flips a bit by moving the bit's net from one
+cell's output pin to its neighbour's. No spare cell is needed, and only the
+wiring next to the pair changes. The move is made on the routed database
+ahead of the register comparison of the ECO stage: ``dont_touch`` is lifted
+from the pair and the bit net, the pin moves, the bit net is routed again
+on M2 and ``dont_touch`` is set again, so that the comparison finds no
+other difference. This step is not part of the release 1.2 scripts and has
+not been run. During routing, the open output of every pair is kept clear
+by an M2 obstruction over the middle of its pin, as for the spares. We expect M1, V1 and M2 to change near the
+pair, since the via on the old pin is removed, a via lands on the new pin and
+the M2 wire is extended to it. The mask list of the release that uses this
+confirms the set. ``tests/cases/revision_bit_netlist.py`` makes the same
+change in a synthesized netlist.
+
 
 RTL freeze
 ----------
@@ -978,47 +1035,90 @@ Clocking
 --------
 
 ``clk`` enters at the middle of the north edge and ``hclk`` at its west end.
-The SRAM clock pins, each behind the clock gate of its wrapper, are balanced
-with the register tree rather than put on a separate macro tree. The tree
-builder puts the 43 gates of ``clk`` on one tree of their own and builds
-each gate's subtree apart, so the spread of the register arrivals comes from
-the insertion delay of the gate groups rather than from inside any group.
+The two clocks are asynchronous: every path between them is a listed
+crossing with a maximum delay of one ``clk`` period and no hold check.
 
-The tree is built in four steps in the clock tree stage:
+Release 1.3 builds the ``clk`` tree by script (``flow/clock_gates.tcl``,
+``flow/clock_trunk.tcl``), since the chip balances to four instances of its
+insertion delay. In release 1.1 the registers were 8 to 12 cells below the
+pin, the insertion was 379 to 496 ps at SS, the skew 116.4 ps, and trunk
+nets of ``BUFx12`` reached 178 ps of slew at TT. The plan for release 1.3:
 
-- The tree builder makes leaf clusters of at most 20 sinks within 50 um,
-  with ``BUFx12_ASAP7_75t_L`` at every level.
-- A sink more than 30 um from its leaf buffer moves to the nearest leaf
-  buffer below the same clock gate, or, where there is none within 30 um, to
-  a new buffer of the same kind, fed from the same net as its old one. The
-  leaf wires run mostly on M2 and M3, and a leaf of the release 1.0 kind
-  with two flops 55 um away reached 146 ps of clock slew at TT.
-- The stage also times TT, where sign-off limits the clock pin slew to
-  60 ps. A leaf whose slowest sink is over 35 ps at TT on the placement
-  estimate is split, and the far half of its sinks go to a copy of its
-  buffer at their centre, fed from the same net, so that no sink gains a
-  level. Routing read leaves up to 1.4 times slower than that estimate,
-  and one leaf with a detour 1.9 times.
-- Each leaf whose earliest sink is more than 70 ps before the latest sink
-  of its clock gets ``BUFx2_ASAP7_75t_L`` delay buffers (about 15 ps each
-  at SS) in front of its driver, until it is within half a buffer of that
-  window. The tree builder balances the gate groups only coarsely, and
-  without this step the register skew of ``clk`` was 152 ps after routing.
+- Every register and SRAM clock pin is 7 cells below the pin, apart from
+  balance buffers: root, feed, branch, slice, column and tap buffers, then
+  a clock gate or a leaf buffer.
+- The clock gates move to their sinks. A register gate is copied until
+  each copy clocks at most 20 registers within 30 um, and each copy stands
+  at the centre of its registers. The copies share the gate's clock,
+  enable and test enable nets, and the enable nets are repaired after the
+  tree like any other path. Each copy drives its registers directly. The
+  gates are ``ICGx4_ASAP7_75t_L``.
+- Each SRAM gate stands beside its macro's clock pin, which is at the top
+  corner of the macro, and is ``ICGx5_ASAP7_75t_L`` for the 25 fF pin.
+- The ungated registers of ``clk`` are grouped the same way, at most 20
+  within 30 um, under a ``BUFx6f_ASAP7_75t_L`` leaf buffer, whose delay is
+  close to a gate's.
+- Gates and leaf buffers are the sinks of an H-tree. The core is cut into
+  eight slices along x. The sinks of a slice go to taps of at most 12
+  sinks, at least two taps a slice, each tap at the centre of its sinks. A
+  column buffer at the centre of the slice drives its taps. Slices join in
+  pairs through slice buffers and branch buffers at the midpoints between
+  their children, and the two branch buffers are fed from the root under
+  the pin through a feed buffer halfway, so that no trunk net is longer
+  than about 70 um and every path has the same trunk length along x.
+- Buffer sizes fall with the level: ``BUFx24`` for root, feed and branch,
+  ``BUFx16f`` for slice and column, ``BUFx12f`` for taps.
+- The trunk nets, root to column, carry a non-default rule of double width
+  and double spacing on M2 to M7, and the tap nets one of double spacing.
+- A leaf whose slowest sink is over 35 ps at TT on the placement estimate
+  is split, the far half of its sinks going to a copy of its driver, so
+  that no sink gains a level. Routing read leaves up to 1.4 times slower
+  than that estimate.
+- A leaf whose earliest sink is more than 30 ps before the latest sink of
+  its clock gets ``BUFx2_ASAP7_75t_L`` delay buffers (about 15 ps each at
+  SS) in front of its driver. No dummy loads are used.
 
-The router gives the leaf nets 86% of their wire on M2 and M3 and the trunk
-nets mostly M4 and M5, so the clock wires are priced on M3 from the clock
-tree stage to global route. Priced on M5, the tree stage read the skew
-33 ps lower than extraction. ``make clock-tree-picture`` writes the levels
-of each tree, the wire of its nets by layer and a picture of the tree over
-the placement.
+``hclk`` keeps the tree builder, below a ``BUFx12f`` root under the
+``hclk`` pin, with ``BUFx12f`` above leaf clusters of at most 20 sinks
+within 30 um under ``BUFx6f``. Its gates move to their sinks as well, and
+drive them directly.
 
-``make check-clock-tree`` measures insertion delay and skew per clock on the
-routed database, registers and SRAM pins apart, and holds the register skew
-to 125 ps, a tenth of the ``clk`` period, and the SRAM mean to within 60 ps
-of the register mean. The two
-clocks are asynchronous: every path between them is a listed crossing with a
-maximum delay of one ``clk`` period and no hold check.
+The targets are measured by ``make check-clock-tree`` on the routed
+database with its own SPEF:
 
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+   * - ``clk`` register insertion at SS
+     - 350 ps
+   * - ``clk`` register skew at SS and at FF
+     - 60 ps
+   * - every SRAM clock pin against the register mean, SS and FF
+     - 20 ps
+   * - slew of every clock net, trunk included, at TT (SS reported)
+     - 60 ps
+   * - ``hclk`` register skew at SS and at FF
+     - 31.2 ps, its release 1.1 figure
+   * - trunk nets with a non-default rule
+     - every one
+
+The clock wires are priced on M3 from the clock tree stage to global route,
+which is pessimistic for the trunk. The tree is judged first on that
+estimate in the clock tree stage (``make check-clock-tree`` with an empty
+``CHECK_SPEF``), and routed only when it meets the targets there. Built on
+the placement of release 1.1, the plan without feed buffers gave 318 to
+349 ps at SS, with a root net of 174 ps of slew at TT over 130 um of M3
+price. With the feed buffers it gave 308 to 342 ps (skew 33.3 ps), 24.4 ps
+of skew at FF, SRAM pins from 310.8 to 347.3 ps against a register mean
+of 323.9 ps, and ``hclk`` at 23.6 ps, with 129 leaf buffers, 48 taps, 414
+gates and 154 delay buffers. The ``hclk`` port net then read 65.8 ps at
+TT, since the tree builder's root stood far from the pin, so ``hclk`` got
+a root buffer under its pin too.
+
+``make clock-tree-picture`` writes the levels of each tree, the wire of its
+nets by layer and a picture of the tree over the placement.
 
 Libraries and corners
 ---------------------
@@ -1117,4 +1217,4 @@ stored metrics:
 
 With full-precision stored metrics the model gives 76 errors at M = 5 and 80
 at M = 6, so the loss is the stored format's. The figures come from
-``model/gen_cases.py --compare-m``.
+``model/gen_cases.py --compare-m`` on the release 1.1 pilot words.

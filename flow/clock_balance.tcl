@@ -223,7 +223,7 @@ proc tree_buffers {} {
                 if {![regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} continue
                 set output [output_iterm $inst]
                 if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-                if {[$inst getMaster] eq $clock_buffer} { lappend buffers $inst }
+                if {[$inst getMaster] eq $clock_buffer || [string match ICG* [[$inst getMaster] getName]]} { lappend buffers $inst }
                 lappend next [$output getNet]
             }
         }
@@ -276,13 +276,15 @@ for {set round 1} {$round <= 6} {incr round} {
         }
         incr split
         incr round_split
-        set copy [odb::dbInst_create [ord::get_db_block] $clock_buffer [$driver getName]_split_$split]
+        set copy [odb::dbInst_create [ord::get_db_block] [$driver getMaster] [$driver getName]_split_$split]
         $copy setLocation [expr {$x / [llength $far_indices]}] [expr {$y / [llength $far_indices]}]
         $copy setPlacementStatus PLACED
         set copy_net [odb::dbNet_create [ord::get_db_block] [$driver getName]_split_${split}_net]
         $copy_net setSigType CLOCK
-        [$copy findITerm A] connect [[$driver findITerm A] getNet]
-        [$copy findITerm Y] connect $copy_net
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal]} { [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet] }
+        }
+        [output_iterm $copy] connect $copy_net
         foreach index $far_indices {
             set iterm [lindex $loads $index]
             $iterm disconnect

@@ -11,41 +11,32 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer M3
 set_dont_use $::env(DONT_USE_CELLS)
 
-# SRAM CLOCK GATES
-# Each SRAM is clocked by a gate of its own. The tree builder takes a gate
-# with an empty output for a register, and its latency balancing then put
-# the SRAMs 550 ps behind the registers, so the SRAM pins stay on their gates
-# and are balanced with the registers through them. The gate drives the
-# 25 fF clock pin, which took 220 ps from ICGx1 at SS, so it gets a stronger
-# cell.
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set gate [[[$inst findITerm clk] getNet] getFirstOutput]
-    [$gate getInst] swapMaster [[ord::get_db] findMaster $::env(FTNR_SRAM_GATE)]
-}
+# CLOCK GATES AT THEIR SINKS
+source $::env(FTNR_ROOT)/flow/clock_gates.tcl
 
-# REGISTER CLOCK GATES
-# The RTL's gates are ICGx1 in RVT. Each drives the subtree of up to 416
-# registers, and the slow gate put its branches 20 ps behind the others at
-# SS, so every register gate takes a stronger LVT cell.
-set gate_master [[ord::get_db] findMaster $::env(FTNR_REGISTER_GATE)]
-set register_gates 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
-        $inst swapMaster $gate_master
-        incr register_gates
-    }
-}
-puts "register clock gates resized: $register_gates"
+# CLK TRUNK
+# Built by script as an H-tree along the strip, with every gate and every
+# leaf buffer of the ungated registers at the same depth.
+source $::env(FTNR_ROOT)/flow/clock_trunk.tcl
 
-# CLOCK TREE
-# Leaf clusters of at most 20 sinks within 50 um. The far sinks that the
-# clustering still leaves on a leaf, and the coarse balance of the gated
-# branches, are mended after the tree is built.
-repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+# HCLK TREE
+# The fabric clock's gates drive their registers directly, so the tree
+# builder makes the tree below a root buffer under the hclk pin. Without it
+# the port drove the tree builder's root over 60 ps of slew at TT.
+set hclk_net [[$block findBTerm hclk] getNet]
+set hclk_box [[$block findBTerm hclk] getBBox]
+set hclk_root [clock_buffer $::env(FTNR_HCLK_BUFFER) clkbuf_hclk_root \
+    [expr {([$hclk_box xMin] + [$hclk_box xMax]) / 2}] [expr {[[$block getCoreArea] yMax] - round(1.0 * $dbu)}]]
+set hclk_loads {}
+foreach iterm [$hclk_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend hclk_loads $iterm }
+}
+drive $hclk_root $hclk_loads
+[$hclk_root findITerm A] connect $hclk_net
+clock_tree_synthesis -clk_nets clkbuf_hclk_root_net -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
     -sink_clustering_size $::env(FTNR_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(FTNR_CLUSTER_DIAMETER) \
-    -root_buf $::env(FTNR_CLOCK_BUFFER) -buf_list $::env(FTNR_CLOCK_BUFFER)
+    -root_buf $::env(FTNR_HCLK_BUFFER) -tree_buf $::env(FTNR_HCLK_BUFFER) -sink_clustering_buffer $::env(FTNR_CLOCK_BUFFER) \
+    -buf_list [list $::env(FTNR_HCLK_BUFFER) $::env(FTNR_CLOCK_BUFFER)]
 source $::env(FTNR_ROOT)/flow/clock_balance.tcl
 detailed_placement
 

@@ -3,7 +3,7 @@ include flow/stages.mk
 FLOW_DIR     := build/flow
 FLOW_RESULTS := $(FLOW_DIR)/results
 PLACED_ODB   := $(FLOW_RESULTS)/3_place.odb
-FLOW_THREADS ?= 8
+FLOW_THREADS := 6
 M            ?= 4
 
 # The platform sets DONT_USE_CELLS itself, so the list is given on the
@@ -45,7 +45,7 @@ SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/config.mk \
 	flow/report_synth.tcl flow/load.tcl
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl \
 	flow/pdn.tcl flow/load.tcl flow/config.mk flow/stages.mk $(wildcard constraints/*.sdc)
-GLOBAL_PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb flow/global_place.tcl flow/load.tcl \
+GLOBAL_PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb flow/global_place.tcl flow/revision_cells.tcl flow/load.tcl \
 	flow/config.mk flow/stages.mk $(wildcard constraints/*.sdc)
 PLACE_INPUTS = $(FLOW_RESULTS)/3_1_global_place.odb flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/spare_mix.txt \
 	flow/report_paths.tcl flow/checks.tcl flow/place_picture.py flow/load.tcl flow/config.mk flow/stages.mk $(wildcard constraints/*.sdc)
@@ -53,7 +53,8 @@ PLACE_INPUTS = $(FLOW_RESULTS)/3_1_global_place.odb flow/place.tcl flow/scan_sti
 # The stages after placement time both corners, so their inputs are the
 # corner loader and the stage report besides their own script.
 CORNER_INPUTS = flow/load_corners.tcl flow/report_stage.tcl flow/config.mk flow/stages.mk $(wildcard constraints/*.sdc)
-CTS_TREE_INPUTS = $(FLOW_RESULTS)/3_place.odb flow/cts_tree.tcl flow/clock_balance.tcl flow/scan_reorder.tcl $(CORNER_INPUTS)
+CTS_TREE_INPUTS = $(FLOW_RESULTS)/3_place.odb flow/cts_tree.tcl flow/clock_gates.tcl flow/clock_trunk.tcl flow/clock_balance.tcl \
+	flow/scan_reorder.tcl $(CORNER_INPUTS)
 CTS_INPUTS = $(FLOW_RESULTS)/4_1_cts_tree.odb flow/cts.tcl $(CORNER_INPUTS)
 GROUTE_INPUTS = $(FLOW_RESULTS)/4_cts.odb flow/global_route.tcl $(CORNER_INPUTS)
 ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb flow/detail_route.tcl $(CORNER_INPUTS)
@@ -65,22 +66,28 @@ PLACE_SETTINGS = FTNR_PORT_BUFFER=BUFx2_ASAP7_75t_L
 
 # CLOCK TREE AND REPAIR SETTINGS
 # Margins are in ps. Hold is repaired at both corners, and binds at the fast one.
-# A leaf keeps its sinks within 30 um of its buffer, so that its wire stays
-# short on M2 and M3. A leaf slower than 35 ps at TT on the M3 estimate is
-# split, since routing read leaves up to 1.4 times slower against the 60 ps
-# limit.
-# Leaves more than 70 ps early on the M3 estimate get delay buffers of
-# about 15 ps each. Extraction read the skew about 12 ps
-# above that estimate, which leaves room under the 125 ps limit.
-CTS_TREE_SETTINGS = FTNR_CLOCK_BUFFER=BUFx12_ASAP7_75t_L FTNR_SRAM_GATE=ICGx4_ASAP7_75t_L \
-	FTNR_REGISTER_GATE=ICGx2_ASAP7_75t_L FTNR_CLUSTER_SIZE=20 FTNR_CLUSTER_DIAMETER=50 \
-	FTNR_LEAF_RADIUS=30 FTNR_BALANCE_WINDOW=70 FTNR_DELAY_BUFFER=BUFx2_ASAP7_75t_L FTNR_DELAY_BUFFER_PS=15 FTNR_CLOCK_SLEW_TARGET=35
+# The clk trunk is an H-tree from the root under the pin through feed,
+# branch, slice and column buffers to the taps, the buffer size falling
+# level by level (root first, taps last). A tap drives at most 12 sinks,
+# which are clock gates or leaf buffers. Gates are copied until each copy
+# clocks at most 20 registers within 30 um, and the ungated registers are
+# grouped the same way under BUFx6f leaf buffers, whose delay is close to a
+# gate's. The SRAM gates drive the 25 fF macro clock pin and are one size
+# larger. A leaf slower than 35 ps at TT on the M3 estimate is split, since
+# routing read leaves up to 1.4 times slower against the 60 ps limit.
+# Leaves more than 30 ps early on the M3 estimate get delay buffers of about
+# 15 ps each.
+CTS_TREE_SETTINGS = FTNR_TRUNK_BUFFERS=BUFx24_ASAP7_75t_L,BUFx24_ASAP7_75t_L,BUFx24_ASAP7_75t_L,BUFx16f_ASAP7_75t_L,BUFx16f_ASAP7_75t_L,BUFx12f_ASAP7_75t_L \
+	FTNR_TAP_SINKS=12 FTNR_CLOCK_BUFFER=BUFx6f_ASAP7_75t_L FTNR_HCLK_BUFFER=BUFx12f_ASAP7_75t_L \
+	FTNR_SRAM_GATE=ICGx5_ASAP7_75t_L FTNR_REGISTER_GATE=ICGx4_ASAP7_75t_L FTNR_GATE_SINKS=20 FTNR_GATE_SPAN=30 \
+	FTNR_LEAF_SINKS=20 FTNR_LEAF_SPAN=30 FTNR_CLUSTER_SIZE=20 FTNR_CLUSTER_DIAMETER=30 FTNR_LEAF_RADIUS=30 \
+	FTNR_BALANCE_WINDOW=30 FTNR_DELAY_BUFFER=BUFx2_ASAP7_75t_L FTNR_DELAY_BUFFER_PS=15 FTNR_CLOCK_SLEW_TARGET=35
 CTS_SETTINGS = FTNR_SETUP_MARGIN=10 FTNR_HOLD_MARGIN=10
 # Against the global-route estimate, extraction after routing took 35 to 46
 # ps of setup at SS and 7 to 13 ps of hold at FF, so both keep a margin
 # there. Slew keeps its margin in the repair limit of the stages.
 GROUTE_SETTINGS = FTNR_SETUP_MARGIN=60 FTNR_HOLD_MARGIN=15 FTNR_SLEW_MARGIN=0 \
-	FTNR_SLEW_BUFFER=BUFx4_ASAP7_75t_L
+	FTNR_SLEW_BUFFER=BUFx4_ASAP7_75t_L FTNR_SPARE_ADJUSTMENT=0.5
 # The ECO repairs against the final SPEF, whose slew ran up to 26 ps over
 # sign-off's. On the extracted parasitics it takes setup up to 25 ps and
 # hold up to 10 ps, which sign-off of the first clean build left at 15 and 5.

@@ -13,4 +13,5 @@ buffer_ports
 
 # GLOBAL PLACEMENT
 global_placement -density $::env(FTNR_PLACE_DENSITY) -timing_driven
+source $::env(FTNR_ROOT)/flow/revision_cells.tcl
 write_db $::env(FTNR_OUTPUT)

@@ -42,6 +42,57 @@ read_sdc $::env(FTNR_SDC)
 # GLOBAL ROUTE
 # Signals and clocks stay on M2 to M7, so M8 and M9 carry the grid alone.
 source $::env(FASTROUTE_TCL)
+
+# FREE TRACKS AT THE SPARES
+# Over each spare group the router gets half of the M2 and M3 tracks, so
+# that other nets leave room at the spares' inputs and outputs for a later
+# metal-only ECO. Release 1.2 had to leave out spares whose output was
+# covered by other nets' M2 wiring.
+set spare_boxes [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_\d+_\d+)_} [$inst getName]  -> group]} continue
+    set box [$inst getBBox]
+    if {[dict exists $spare_boxes $group]} {
+        lassign [dict get $spare_boxes $group] x0 y0 x1 y1
+        dict set spare_boxes $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+            [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+        dict set spare_boxes $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set dbu [$block getDbUnitsPerMicron]
+dict for {group box} $spare_boxes {
+    set microns [lmap value $box { expr {$value / double($dbu)} }]
+    foreach layer {M2 M3} {
+        set_global_routing_region_adjustment $microns -layer $layer -adjustment $::env(FTNR_SPARE_ADJUSTMENT)
+    }
+}
+puts "spare groups with fewer routing tracks: [dict size $spare_boxes]"
+
+# Fewer tracks over a group leave some free, but not always those over an
+# open output. Each unused output of a spare and of a revision cell gets an
+# M2 obstruction 0.12 um wide over the middle of its M1 pin shapes, so that
+# no other net covers the tracks that a metal-only ECO lands on there. The
+# ECO stage removes them before it writes the shipped database.
+set m2 [[[ord::get_db] getTech] findLayer M2]
+set reserved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name] && ![regexp {u_revision.*g_bit} $name]} continue
+    if {[string match *_tie $name] || [string match *_flop $name]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} continue
+        foreach shape [$iterm getGeometries] {
+            lassign $shape layer box
+            if {[$layer getName] ne "M1"} continue
+            set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+            set half [expr {round(0.06 * $dbu)}]
+            odb::dbObstruction_create $block $m2 [expr {$middle - $half}] [$box yMin] [expr {$middle + $half}] [$box yMax]
+            incr reserved
+        }
+    }
+}
+puts "open spare and revision outputs with reserved M2 tracks: $reserved shapes"
 global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
 
 # CONSTRAINTS ON ROUTED ESTIMATES

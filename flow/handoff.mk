@@ -2,9 +2,7 @@
 # Every view is built from the signed-off database into HANDOFF_DIR. The
 # inputs are named by absolute path, so that a missing one stops the
 # hand-off instead of starting the flow's own rule for it.
-# Release 1.2, the metal ECO, is handed over. Release 1.1 takes
-# HANDOFF_STAGE=7_eco HANDOFF_SIGNOFF=build/signoff/full.
-HANDOFF_STAGE   ?= 8_metal_eco
+HANDOFF_STAGE   ?= 7_eco
 HANDOFF_DB      ?= build/flow/results/$(HANDOFF_STAGE).odb
 HANDOFF_SPEF    ?= build/flow/results/$(HANDOFF_STAGE).spef
 HANDOFF_GDS     ?= build/flow/results/$(HANDOFF_STAGE).gds
@@ -47,7 +45,7 @@ HANDOFF_CHIP_DERATES_ff = 1.07 0.90
 HANDOFF_CHIP_MARGINS_ff = clk 30 20 hclk 25 12
 
 # Sign-off run of the same database, read only
-HANDOFF_SIGNOFF ?= build/signoff/release_1.2
+HANDOFF_SIGNOFF ?= build/signoff/full
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,ftnr.gds gds_macros.txt ftnr.lef ftnr.v ftnr_physical.v \
 	ftnr_ss.lib ftnr_tt.lib ftnr_ff.lib ftnr.spef $(HANDOFF_SDC_VIEWS) pins.csv macros.csv \
@@ -59,6 +57,8 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,ftnr.gds gds_macros.txt ftnr.lef ftn
 	$(HANDOFF_WORK)/sdc_%_check.txt
 
 handoff: handoff-inputs $(HANDOFF_DIR)/README.txt
+	$(MAKE) --no-print-directory handoff-pins
+	$(MAKE) --no-print-directory handoff-pins-bad
 handoff-check: handoff-inputs $(HANDOFF_DIR)/liberty_check.txt
 
 handoff-inputs:
@@ -281,3 +281,33 @@ handoff-bad-sdc: $(HANDOFF_WORK)/sdc_func_ss_check.txt $(HANDOFF_WORK)/sdc_shift
 	{ cat $(HANDOFF_DIR)/ftnr_shift_ss.sdc; echo 'set_false_path -to [get_ports scan_spare]'; } > $(HANDOFF_BAD)/ftnr_shift_ss_unmatched.sdc
 	$(call handoff_expect_failure,$(call handoff_sdc_check,shift_ss,$(HANDOFF_BAD)/ftnr_shift_ss_unmatched.sdc,bad_sdc_unmatched),sdc,sdc_unmatched)
 	@echo "handoff-bad-inputs: every check failed on its bad input"
+
+# PIN FREEZE
+# A base-layer respin must drop into the chip unchanged, so the outline, the
+# pin shapes, the pin order and the macro placement are compared with those
+# of release 1.1. The views are read as they stand and never rebuilt here,
+# so that a released folder is checked as it was delivered.
+HANDOFF_PINS_REFERENCE = signoff/release_1.1_pins.txt
+HANDOFF_PINS_BAD       = build/checks/handoff_pin_moved
+HANDOFF_PINS_MOVED     = ahb_hwrite
+HANDOFF_PINS_TRACK     = 0.048 # M4 and M5 track pitch in um
+
+.PHONY: handoff-pins handoff-pins-bad
+
+handoff-pins:
+	$(HANDOFF_PYTHON) scripts/compare_handoff_pins.py $(HANDOFF_DIR) $(HANDOFF_PINS_REFERENCE)
+
+# One pin shape of the hand-off moved by one track, every other line kept.
+# The comparison must find a difference (exit 1, not 2) and name the pin.
+handoff-pins-bad:
+	rm -rf $(HANDOFF_PINS_BAD)
+	$(HANDOFF_PYTHON) tests/cases/handoff_pin_moved.py $(HANDOFF_DIR) $(HANDOFF_PINS_BAD) $(HANDOFF_PINS_MOVED) \
+		$(HANDOFF_PINS_TRACK)
+	status=0; \
+	$(HANDOFF_PYTHON) scripts/compare_handoff_pins.py $(HANDOFF_PINS_BAD) $(HANDOFF_PINS_REFERENCE) \
+		> $(HANDOFF_PINS_BAD)/compare.txt || status=$$?; \
+	cat $(HANDOFF_PINS_BAD)/compare.txt; \
+	test $$status -eq 1 || { echo "handoff-pins-bad: FAIL exit $$status where 1 was expected"; exit 1; }; \
+	grep -qF "pin $(HANDOFF_PINS_MOVED) " $(HANDOFF_PINS_BAD)/compare.txt \
+		|| { echo "handoff-pins-bad: FAIL $(HANDOFF_PINS_MOVED) is not named"; exit 1; }
+	@echo "handoff-pins-bad: the moved pin $(HANDOFF_PINS_MOVED) failed the comparison"

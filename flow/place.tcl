@@ -39,7 +39,23 @@ foreach inst [[ord::get_db_block] getInsts] {
     puts $spares "[$inst getName] [[$inst getMaster] getName] [join [$inst getLocation]] [$inst getOrient]"
 }
 close $spares
+
+# REVISION CELLS
+# The pairs keep their places and cells from here on, and the report gives
+# the gap in each pair for the metal-only ECO notes.
+set revision [open $reports/3_place_revision.txt w]
+set revision_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {u_revision.*g_bit} [$inst getName]]} continue
+    $inst setPlacementStatus FIRM
+    lappend revision_cells $inst
+    puts $revision "[$inst getName] [[$inst getMaster] getName] [join [$inst getLocation]] [$inst getOrient]"
+}
+close $revision
 global_connect
+foreach inst $revision_cells {
+    $inst setDoNotTouch 1
+}
 estimate_parasitics -placement
 write_db $::env(FTNR_OUTPUT)
 

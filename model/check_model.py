@@ -130,7 +130,7 @@ def main():
         expect(wrong_rate > 0.2, "release %s: BER check rejects bits shifted by one symbol (BER %.3f)"
                % (release, wrong_rate))
         for other in sorted(fm.RELEASES):
-            if other != release:
+            if fm.RELEASES[other].pilot_words != pilot_words:
                 changed = fm.run(core_in, fab_in, variants=(fm.NOMINAL,), release=other)[0] != core_out
                 expect(changed, "release %s: LLRs change when the model adapts on the pilot words of release %s"
                        % (release, other))
@@ -208,6 +208,19 @@ def main():
                 expect(revision_reads(fab_in, other_out) != words,
                        "release %s, ahb: the REVISION reads of release %s differ" % (release, other))
 
+    folder = os.path.join(gc.CASES_DIR, "ahb")
+    with open(os.path.join(folder, "fab_in.hex")) as handle:
+        fab_in = [(word >> 52 & 1, word >> 51 & 1, word >> 50 & 1, word >> 47 & 7, word >> 32 & 0xFFF,
+                   word & 0xFFFFFFFF) for word in (int(line, 16) for line in handle)]
+    with open(os.path.join(folder, "fab_out.hex")) as handle:
+        fab_out = [(word >> 67 & 1, word >> 66 & 1, word >> 65 & 1, word >> 32 & 0xFFFFFFFF, word & 0xFFFFFFFF)
+                   for word in (int(line, 16) for line in handle)]
+    words = revision_reads(fab_in, fab_out)
+    wanted = fm.RELEASES[fm.BASE_RELEASE].revision
+    expect(len(words) >= 3 and all(word == wanted for word in words),
+           "tests/cases/ahb: every read of REVISION expects %08X, the word of release %s"
+           % (wanted, fm.BASE_RELEASE))
+
     # RESETS IN EVERY CYCLE OF A HANDSHAKE
     lengths = {handshake: gc.handshake_lengths(handshake)[0] for handshake in gc.COMMANDS}
     expect(lengths == {"apply": 12, "snapshot": 8},
@@ -217,11 +230,10 @@ def main():
         kinds = ["core", "fabric"] if kind == "both" else [kind]
         wanted = sorted((reset, offset, offset - 1 & 3 if reset == "core" else 0, 16 if reset == "core" else 4)
                         for reset in kinds for offset in range(1, window + 1))
-        for release in sorted(fm.RELEASES):
-            rst_n, fab = read_case(name, gc.release_folder(release))
-            found = reset_positions(rst_n, fab, gc.COMMANDS[handshake], window)
-            expect(found == wanted, "release %s, %s: one minimum-length reset in each of the %d hclk cycles of the "
-                   "%s handshake" % (release, name, window, handshake))
+        rst_n, fab = read_case(name)
+        found = reset_positions(rst_n, fab, gc.COMMANDS[handshake], window)
+        expect(found == wanted, "%s: one minimum-length reset in each of the %d hclk cycles of the %s handshake"
+               % (name, window, handshake))
         if name == "both_resets_snapshot":
             rst_n, fab = read_case(name)
             start = next(j for j in range(len(fab) - 1, 0, -1) if fab[j - 1] >> 52 & 1 and not fab[j] >> 52 & 1)

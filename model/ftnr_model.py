@@ -5,13 +5,15 @@ from collections import deque, namedtuple
 
 # Release words
 # Release 1.1 has no REVISION register. Its entry is the 0 that the unmapped
-# address reads.
+# address reads. The sources are release 1.3, and the older entries are kept
+# for the model checks only.
 Release = namedtuple("Release", "pilot_words revision")
 RELEASES = {
     "1.1": Release(pilot_words=(0x9E3779B9, 0x7F4A7C15), revision=0x00000000),
     "1.2": Release(pilot_words=(0x5A827999, 0x6ED9EBA1), revision=0x00000102),
+    "1.3": Release(pilot_words=(0x5A827999, 0x6ED9EBA1), revision=0x00000103),
 }
-BASE_RELEASE = "1.1"
+BASE_RELEASE = "1.3"
 PILOT_WORDS = RELEASES[BASE_RELEASE].pilot_words
 ID_VALUE = 0x46544E52
 LATENCY_EDGES = 1560

@@ -33,11 +33,13 @@ module ftnr_ahb_regs (
   output logic [447:0] cfg_sqtab
 );
 
-  localparam logic [9:0]  WORD_CTRL   = 10'h000;
-  localparam logic [9:0]  WORD_STATUS = 10'h001;
-  localparam logic [9:0]  WORD_STEP   = 10'h002;
-  localparam logic [9:0]  WORD_ID     = 10'h0FF;
-  localparam logic [31:0] ID_VALUE    = 32'h4654_4E52;
+  localparam logic [9:0]  WORD_CTRL      = 10'h000;
+  localparam logic [9:0]  WORD_STATUS    = 10'h001;
+  localparam logic [9:0]  WORD_STEP      = 10'h002;
+  localparam logic [9:0]  WORD_ID        = 10'h0FF;
+  localparam logic [31:0] ID_VALUE       = 32'h4654_4E52;
+  localparam logic [9:0]  WORD_REVISION  = 10'h0FE;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0103;  // release 1.3
 
   // ADDRESS DECODE
 
@@ -298,6 +300,17 @@ module ftnr_ahb_regs (
     assign cfg_sqtab[14*a +: 14] = sqtab;
   end
 
+  // REVISION
+  // Every bit comes from a tie cell pair, so a metal-only release can change
+  // the value without a spare cell.
+  logic [31:0] revision;
+
+  ftnr_revision #(
+    .VALUE (REVISION_VALUE)
+  ) u_revision (
+    .value (revision)
+  );
+
   // READ MULTIPLEXER
 
   // Read data is registered at the end of the address phase. A write in the
@@ -320,6 +333,9 @@ module ftnr_ahb_regs (
     end
     if (word == WORD_ID) begin
       read_value = ID_VALUE;
+    end
+    if (word == WORD_REVISION) begin
+      read_value = revision;
     end
 
     for (int i = 0; i < 5; i++) begin

@@ -28,8 +28,8 @@ module ftnr_prefilter (
 
   localparam int TAPS = 12;
   localparam int LINE = TAPS + 1;  // one older sample for the delayed update
-  localparam logic [31:0] PILOT_I = 32'h9E3779B9;
-  localparam logic [31:0] PILOT_Q = 32'h7F4A7C15;
+  localparam logic [31:0] PILOT_I = 32'h5A827999;
+  localparam logic [31:0] PILOT_Q = 32'h6ED9EBA1;
 
   // DELAY LINES
   logic                  load_now;
@@ -97,7 +97,16 @@ module ftnr_prefilter (
   logic       s1_bank;
   logic       s1_load;
   logic       s1_adapt;
-  logic [4:0] s1_pilot;
+  logic [4:0] s1_pilot;  // symbols n-4 to n, looked up in E0
+
+  // PILOT LOOKUP (E0)
+  // The symbols are looked up in the cycle before the desired-output adder,
+  // which holds no other logic, so the adder reads them straight from s1_pilot.
+  logic [31:0] pilot_word;
+  logic [4:0]  pilot_next;
+
+  assign pilot_word = in_rail ? PILOT_Q : PILOT_I;
+  assign pilot_next = 5'(pilot_word >> (in_pilot[4:0] - 5'd4));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -116,7 +125,7 @@ module ftnr_prefilter (
   always_ff @(posedge clk) begin
     s1_rail  <= in_rail;
     s1_bank  <= in_bank;
-    s1_pilot <= in_pilot[4:0];
+    s1_pilot <= pilot_next;
   end
 
   // MULTIPLIER OPERANDS (E+1)
@@ -195,18 +204,13 @@ module ftnr_prefilter (
   end
 
   // DESIRED OUTPUT
-  logic [31:0]       pilot_word;
-  logic [4:0]        pilot_bits;
   logic signed [8:0] desired_next;
 
-  assign pilot_word = s1_rail ? PILOT_Q : PILOT_I;
-
-  // pilot_bits[4 - i] is symbol n - i
+  // s1_pilot[4 - i] is symbol n - i
   always_comb begin
-    pilot_bits   = 5'(pilot_word >> (s1_pilot - 5'd4));
     desired_next = '0;
     for (int i = 0; i < 5; i++) begin
-      if (pilot_bits[4-i])
+      if (s1_pilot[4-i])
         desired_next = desired_next - 9'($signed(target[5*i +: 5]));
       else
         desired_next = desired_next + 9'($signed(target[5*i +: 5]));

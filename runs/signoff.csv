@@ -14,18 +14,3 @@ ftnr,setup_slack_ns,0.030306
 ftnr,synth_cells,67281
 ftnr,timed_endpoints,32986
 ftnr,wire_length_um,572497
-ftnr-eco,bench_latency_cycles,1560
-ftnr-eco,bench_throughput_msps,400
-ftnr-eco,cell_area_um2,9404.46
-ftnr-eco,core_area_um2,33795.7
-ftnr-eco,die_area_um2,34331.4
-ftnr-eco,excepted_endpoints,9884
-ftnr-eco,exceptions,12
-ftnr-eco,hold_slack_ns,0.002445
-ftnr-eco,max_delays_ns,6.875
-ftnr-eco,period_ns,1.25
-ftnr-eco,power_mw,70.1967
-ftnr-eco,setup_slack_ns,0.029798
-ftnr-eco,synth_cells,68263
-ftnr-eco,timed_endpoints,32986
-ftnr-eco,wire_length_um,576342

@@ -17,25 +17,34 @@ proc fail {message} {
 # The limits come from the make file, so a run without them stops.
 set limits [dict create]
 foreach {key name} {register_skew FTNR_CLOCK_SKEW_LIMIT fabric_skew FTNR_FABRIC_SKEW_LIMIT
-                    sram_offset FTNR_SRAM_OFFSET_LIMIT unannotated FTNR_UNANNOTATED_LIMIT} {
+                    sram_offset FTNR_SRAM_OFFSET_LIMIT unannotated FTNR_UNANNOTATED_LIMIT
+                    insertion FTNR_INSERTION_LIMIT net_slew FTNR_NET_SLEW_LIMIT} {
     if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} { fail "no limit $name" }
     dict set limits $key $::env($name)
 }
 set domains {clk hclk}
 set corners {slow SS fast FF}
 
-foreach file [list $database $spef] {
+# An empty FTNR_SPEF judges a database before routing on the placement
+# estimate, with clock wires priced on M3 as in the tree stage.
+set estimate [expr {$spef eq ""}]
+foreach file [expr {$estimate ? [list $database] : [list $database $spef]}] {
     if {![file readable $file]} { fail "$file is missing" }
 }
 
 # LIBRARIES AT BOTH CORNERS
 # The flow's corner loader, in the platform's environment
+set ::typical_corner 1
 if {[catch {source $::env(FTNR_ROOT)/flow/load_corners.tcl} message]} { fail "Liberty: $message" }
 
 # DESIGN, PARASITICS AND CONSTRAINTS
 if {[catch {read_db $database} message]} { fail "$database: $message" }
-if {[catch {
-    foreach corner [dict keys $corners] {
+if {$estimate} {
+    source $::env(SET_RC_TCL)
+    set_wire_rc -clock -layer M3
+    estimate_parasitics -placement
+} elseif {[catch {
+    foreach corner [concat [dict keys $corners] typical] {
         read_spef -corner $corner $spef
     }
 } message]} { fail "$spef: $message" }
@@ -107,9 +116,10 @@ foreach pin [all_registers -clock_pins] {
 # sink records its domain, the nearest gate above it and its depth in cells.
 set sinks [dict create]
 set drivers [dict create]
+set driver_nets {}
 set other_loads {}
 proc trace_tree {net domain gate depth} {
-    global sinks drivers other_loads register_pins tree gate_domain
+    global sinks drivers driver_nets other_loads register_pins tree gate_domain
     foreach iterm [$net getITerms] {
         if {[$iterm getIoType] ne "INPUT"} continue
         set inst [$iterm getInst]
@@ -133,6 +143,7 @@ proc trace_tree {net domain gate depth} {
                 }
                 dict incr tree($domain) $role
                 dict set drivers "[$inst getName]/[[$output getMTerm] getName]" $domain
+                lappend driver_nets [$output getNet]
                 set below $gate
                 if {$role eq "gate"} {
                     set below [$inst getName]
@@ -177,7 +188,7 @@ if {$macros == 0 || $clocked != $macros} { fail "clk reaches $clocked of the $ma
 # a SPEF of another layout can't pass.
 set listing [file rootname $report_file].unannotated
 tee -quiet -file $listing {report_parasitic_annotation -report_unannotated}
-set text [exec cat $listing]
+set text [expr {$estimate ? "Found 0 unannotated drivers" : [exec cat $listing]}]
 if {![regexp {^Found \d+ unannotated drivers} $text]} { fail "parasitic annotation report not understood, see $listing" }
 set tree_drivers [dict create]
 foreach name [concat $domains [dict keys $drivers]] {
@@ -325,8 +336,8 @@ foreach domain $domains {
 
 # LIMITS
 # Skews are the spread of the late arrivals at one corner, and the SRAM
-# offset is the SRAM mean less the register mean. Every limit holds at both
-# corners.
+# offset is the largest distance of an SRAM clock pin from the register
+# mean. Every limit holds at both corners.
 show ""
 show "LIMITS"
 set failures {}
@@ -339,9 +350,61 @@ proc judge {label value limit} {
 dict for {corner tag} $corners {
     judge "clk register skew at $tag" [lindex $figure(clk,register,$corner,max) 3] [dict get $limits register_skew]
     judge "hclk register skew at $tag" [lindex $figure(hclk,register,$corner,max) 3] [dict get $limits fabric_skew]
-    set offset [expr {[lindex $figure(clk,sram,$corner,max) 1] - [lindex $figure(clk,register,$corner,max) 1]}]
-    judge "clk SRAM offset from the registers at $tag" [expr {abs($offset)}] [dict get $limits sram_offset]
+    set mean [lindex $figure(clk,register,$corner,max) 1]
+    set offset [expr {max(abs([lindex $figure(clk,sram,$corner,max) 0] - $mean), abs([lindex $figure(clk,sram,$corner,max) 2] - $mean))}]
+    judge "clk SRAM pins from the register mean at $tag" $offset [dict get $limits sram_offset]
 }
+judge "clk register insertion at SS" [lindex $figure(clk,register,slow,max) 2] [dict get $limits insertion]
+
+# CLOCK NET SLEW
+# The slowest transition at any input pin of every net that a tree cell or
+# a clock port drives, at TT where the limit applies, with SS beside it.
+proc pin_slew {pin scene} {
+    set worst 0.0
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+            set worst [expr {max($worst, [$vertex slew_scenes_string $edge [list [sta::find_scene $scene]] max 0 3])}]
+        }
+    }
+    return $worst
+}
+set tree_nets $driver_nets
+foreach domain $domains {
+    lappend tree_nets [[$block findBTerm $domain] getNet]
+}
+set slowest_net ""
+set slowest_tt 0.0
+set slowest_ss 0.0
+set trunk_nets 0
+set trunk_rules 0
+foreach net $tree_nets {
+    set net_tt 0.0
+    set net_ss 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set net_tt [expr {max($net_tt, [pin_slew $pin typical])}]
+        set net_ss [expr {max($net_ss, [pin_slew $pin slow])}]
+    }
+    if {$net_tt > $slowest_tt} {
+        set slowest_tt $net_tt
+        set slowest_ss $net_ss
+        set slowest_net [$net getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^clkbuf_(root|feed|branch|slice|column)} [[$driver getInst] getName]]} {
+        incr trunk_nets
+        if {[$net getNonDefaultRule] ne "NULL"} { incr trunk_rules }
+    }
+}
+show [format "slowest clock net at TT: %s, %.1f ps at TT, %.1f ps at SS, of %d tree nets" \
+    $slowest_net $slowest_tt $slowest_ss [llength $tree_nets]]
+judge "clock net slew at TT" $slowest_tt [dict get $limits net_slew]
+show [format "%-44s %8d of %d trunk nets" "clk trunk nets with a non-default rule" $trunk_rules $trunk_nets]
+if {$trunk_nets == 0 || $trunk_rules != $trunk_nets} {
+    lappend failures "$trunk_rules of $trunk_nets clk trunk nets carry a non-default rule"
+}
+
 set count [llength $unannotated]
 show [format "%-44s %8d     limit %6d     %s" "tree nets without parasitics" $count [dict get $limits unannotated] \
     [expr {$count <= [dict get $limits unannotated] ? "pass" : "FAIL"}]]

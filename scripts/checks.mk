@@ -33,22 +33,21 @@ check-macros-gds: check-macros
 	timeout 600 $(CHECK_PYTHON) scripts/check_macros_gds.py $(CHECK_GDS) $(MACRO_TABLE)
 
 # CLOCK TREE
-# Measured on the routed database with its own SPEF at SS and FF.
-# The clk register skew is the spread of the late arrivals over every flop,
-# and a tenth of the 1250 ps period is kept for it. The spread alone fails
-# no path, because only flops that talk to each other see their skew and
-# sign-off times those pairs. The limit catches a rebuilt tree that spreads
-# wider than the signed-off one before it costs setup or hold repair.
-CLOCK_SKEW_LIMIT_PS ?= 125
-# The hclk tree is smaller and built from the same cells, so the same figure
-# is kept although its 5000 ps period would allow far more.
-FABRIC_SKEW_LIMIT_PS ?= 125
-# Each SRAM has a clock gate of its own. The SRAM mean arrival must stay
-# within about half the register skew limit of the register mean, so the
-# SRAM clocks fall inside the register spread and the SRAM paths see no more
-# skew than register paths. A tree that takes the SRAM gates for registers
-# puts them several hundred ps late.
-CLOCK_SRAM_OFFSET_LIMIT_PS ?= 60
+# Measured on the routed database with its own SPEF at SS and FF, or with
+# an empty CHECK_SPEF on the placement estimate before routing. The limits
+# are those of release 1.3, set for a block that the chip balances to four
+# instances of this insertion: the latest clk register at most 350 ps
+# after the pin at SS, the spread of the clk registers at most 60 ps at SS
+# and at FF, every SRAM clock pin within 20 ps of the register mean, and
+# the hclk spread no wider than its release 1.1 figure (31.2 ps at SS).
+# Every net of either tree, trunk and ports included, stays within 60 ps
+# of slew at TT, the clock pin limit of sign-off, and every clk trunk net
+# carries its non-default rule.
+CLOCK_SKEW_LIMIT_PS ?= 60
+FABRIC_SKEW_LIMIT_PS ?= 31.2
+CLOCK_SRAM_OFFSET_LIMIT_PS ?= 20
+CLOCK_INSERTION_LIMIT_PS ?= 350
+CLOCK_NET_SLEW_LIMIT_PS ?= 60
 # Every net that a tree cell drives must be in the SPEF.
 CLOCK_UNANNOTATED_LIMIT ?= 0
 CHECK_SPEF ?= $(basename $(CHECK_DB)).spef
@@ -56,9 +55,10 @@ CLOCK_REPORT = $(CHECKS_DIR)/clock_tree_$(basename $(notdir $(CHECK_DB))).txt
 check-clock-tree:
 	mkdir -p $(CHECKS_DIR)
 	$(call flow_stage,scripts/check_clock_tree.tcl,check_clock_tree,FTNR_DB=$(abspath $(CHECK_DB)) \
-		FTNR_SPEF=$(abspath $(CHECK_SPEF)) FTNR_REPORT=$(abspath $(CLOCK_REPORT)) \
+		FTNR_SPEF=$(if $(CHECK_SPEF),$(abspath $(CHECK_SPEF))) FTNR_REPORT=$(abspath $(CLOCK_REPORT)) \
 		FTNR_CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT_PS) FTNR_FABRIC_SKEW_LIMIT=$(FABRIC_SKEW_LIMIT_PS) \
-		FTNR_SRAM_OFFSET_LIMIT=$(CLOCK_SRAM_OFFSET_LIMIT_PS) FTNR_UNANNOTATED_LIMIT=$(CLOCK_UNANNOTATED_LIMIT))
+		FTNR_SRAM_OFFSET_LIMIT=$(CLOCK_SRAM_OFFSET_LIMIT_PS) FTNR_UNANNOTATED_LIMIT=$(CLOCK_UNANNOTATED_LIMIT) \
+		FTNR_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT_PS) FTNR_NET_SLEW_LIMIT=$(CLOCK_NET_SLEW_LIMIT_PS))
 
 # SLVT SHARE
 SLVT_DESIGN ?= $(CHECK_DB)
@@ -150,3 +150,15 @@ check-clock-tree-bad:
 	  CHECK_SPEF=$(CHECK_SPEF) CLOCK_UNANNOTATED_LIMIT=9,clock_tree_late_branch)
 	grep -q "^check-clock-tree: FAIL.*clk register skew at SS" $(CHECKS_DIR)/clock_tree_late_branch.log
 	@echo "check-clock-tree-bad: the clock tree check failed on its bad input"
+
+# TEN WORST SETUP PATHS
+# At SS on the flow's own parasitics of the database, with the launching
+# register's late clock arrival and the capturing one's early arrival as
+# the timer uses them.
+WORST_DB     ?= $(CHECK_DB)
+WORST_REPORT ?= $(CHECKS_DIR)/worst_paths_$(basename $(notdir $(WORST_DB))).txt
+.PHONY: worst-paths
+worst-paths:
+	mkdir -p $(dir $(WORST_REPORT))
+	$(call flow_stage,scripts/worst_paths.tcl,worst_paths,FTNR_DB=$(abspath $(WORST_DB)) \
+		FTNR_SPEF=$(abspath $(basename $(WORST_DB)).spef) FTNR_REPORT=$(abspath $(WORST_REPORT)))

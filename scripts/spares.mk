@@ -44,3 +44,34 @@ check-spares-bad:
 	  echo "unlisted:"; grep "^check-spares: FAIL connected .*$$victim" $(CHECKS_DIR)/spares_unlisted.log || exit 1; \
 	fi
 	@echo "check-spares-bad: the spare check failed on every bad input"
+
+# FREE M2 TRACKS AT SPARE PINS
+# An unused spare's pins must keep free M2 tracks over their middle, so that
+# an ECO can land on them without a short.
+# Two tracks, one to land the via on and one for the wire leaving it.
+SPARE_TRACKS ?= 2
+SPARE_TRACKS_REPORT = $(CHECKS_DIR)/spare_tracks_$(basename $(notdir $(CHECK_DB))).txt
+SPARE_TRACKS_OPENROAD = timeout 900 openroad -python -exit -no_init -threads 2
+
+.PHONY: check-spare-tracks check-spare-tracks-bad
+
+check-spare-tracks:
+	mkdir -p $(CHECKS_DIR)
+	FTNR_DB=$(CHECK_DB) FTNR_REPORT=$(SPARE_TRACKS_REPORT) FTNR_SPARE_TRACKS=$(SPARE_TRACKS) \
+		$(SPARE_TRACKS_OPENROAD) scripts/check_spare_tracks.py
+
+# The copy's blocked output must fail the check and be listed below the
+# minimum in its report.
+check-spare-tracks-bad:
+	mkdir -p $(CHECKS_DIR)
+	copy=$(CHECKS_DIR)/spare_tracks_blocked; \
+	FTNR_DB=$(CHECK_DB) FTNR_DB_OUT=$$copy.odb \
+	  $(SPARE_TRACKS_OPENROAD) tests/cases/spare_tracks_blocked.py > $$copy.make.log 2>&1 || { cat $$copy.make.log; exit 1; }; \
+	grep "^spare track fault:" $$copy.make.log; \
+	pin=$$(sed -n 's/^spare track fault: \([^ ]*\).*/\1/p' $$copy.make.log); \
+	test -n "$$pin" || { echo "spare track fault: no pin named"; exit 1; }; \
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-spare-tracks \
+	  CHECK_DB=$$copy.odb SPARE_TRACKS_REPORT=$$copy.txt > $$copy.log 2>&1 || { echo "$$pin: check-spare-tracks passed"; exit 1; }; \
+	grep "^check-spare-tracks: FAIL" $$copy.log; \
+	grep "^below $$pin output free 0 " $$copy.txt || { echo "$$pin: not reported blocked"; exit 1; }
+	@echo "check-spare-tracks-bad: the blocked spare output failed the check"

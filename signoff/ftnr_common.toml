@@ -89,11 +89,6 @@ load_ff = 10
 
 # STRUCTURE
 [[allow]]
-what = "constant_output"
-names = ["ahb_hrdata[15]"]
-reason = "no register has a bit 15 and the identifier's bit 15 is 0"
-
-[[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "NONSEQ and SEQ transfers are served alike, and no register is wider than 14 bits"

@@ -443,6 +443,8 @@ module ftnr_tb;
       return 32'h3FF;
     if (address == 12'h3FC)
       return 32'hFFFF_FFFF;
+    if (address == 12'h3F8)
+      return 32'h0000_FFFF;
     return 32'h0;
   endfunction
 

@@ -39,7 +39,7 @@ switch $fault {
         puts "spare fault: [$victim getName]/Y on net [$logic getName]"
     }
     moved {
-        set victim [spare xor]
+        set victim [spare oai22]
         lassign [$victim getLocation] x y
         $victim setPlacementStatus PLACED
         $victim setLocation [expr {$x + $dbu}] $y

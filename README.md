@@ -19,6 +19,16 @@ squares mark the spare groups whose cells the ECO used (100 spares).
 
 ## Status
 
+The sources are now release 1.3, a respin of every layer with the function
+of release 1.2 in the RTL, REVISION (0x3F8) reading 0x00000103 from
+revision cells, a clock tree built by script for hand-off (specification,
+Clocking), a revised spare mix and reserved tracks at the spares. Release
+1.3 has not yet been built to sign-off from a clean checkout, so it is
+**not signed off**, and no figure below is of release 1.3. Releases 1.1 and
+1.2 are rebuilt by `make signoff` from the commit that signed them off
+(specification, Rebuild of releases 1.1 and 1.2). Their figures below come
+from the clean run of 555188f.
+
 One `make signoff THREADS=8` of 555188f in a fresh clone with an empty
 build folder built release 1.1 from its own sources, compared it with the
 release 1.1 layer digest, signed it off, applied the release 1.2 ECO stage
@@ -183,8 +193,7 @@ of its own corner, from constraints without the clock port's driving cell.
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
 | `flow/` | synthesis settings and the Tcl stages: floorplan, scan, power grid, placement, clock tree, routing, ECO, GDS, hand-off views |
 | `scripts/` | the project's own checks (floorplan, macros, SLVT, scan shift, four-state reset, clock tree, corner arcs, exceptions, spare cells), the clock tree level table and picture, and table generators |
-| `signoff/` | sign-off configurations (`ftnr.toml` for release 1.1, `ftnr_eco.toml` for release 1.2, sharing `ftnr_common.toml`); `ftnr.limits.toml` is the specification's locked limits; `pending` lists the open items |
-| `eco/` | the release 1.2 patch of the frozen sources, its design file and make targets |
+| `signoff/` | sign-off configuration of release 1.3 (`ftnr.toml` with `ftnr_common.toml`); `ftnr.limits.toml` is the specification's locked limits; `pending` lists the open items; the layer digests of the released 1.1 and 1.2 GDS, the tools they were built with, and the release 1.1 pin table of the hand-off |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, pictures, recorded sign-off figures |
 
@@ -193,37 +202,34 @@ of its own corner, from constraints without the clock port's driving cell.
 The project needs the installed `signoff` command (its sign-off), Verilator
 5, Yosys with `read_slang` and its ABC (`yosys-abc`), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, KLayout's
-Python module (`$PYTHON_EXE`), Icarus Verilog, Python 3, and, for the
-release 1.2 ECO stage only, the SMT solver Yices (`yices-smt2`).
+Python module (`$PYTHON_EXE`), Icarus Verilog, Python 3, git with the
+full history of this repository, and, for the rebuild of release 1.2 only,
+the SMT solver Yices (`yices-smt2`).
 
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls after installing its
 Debian packages. It runs the model's self-check, checks that the committed
 cases are what the generator gives, runs
-`signoff run signoff/ftnr.toml --only lock,design,bench,mutants,coverage`
-and the release 1.2 bench (`make eco-bench`),
+`signoff run signoff/ftnr.toml --only lock,design,bench,mutants,coverage`,
 takes the flow through placement with its own checks, runs
 `signoff run --early` on the placed database, checks the floorplan and scan
 targets, and runs the project's own checks (`check-macros`, `check-slvt`,
 `check-scan`, `check-reset-x`, `check-exceptions`, `check-corner-arcs`,
-`check-spares`) on
-the placed database. It takes about 28 minutes (27.7 for 135340f).
+`check-spares`) on the placed database. It took about 28 minutes for
+135340f, before release 1.3.
 
-`make signoff` rebuilds every stage whose inputs changed, to the release
-1.1 GDS, runs `signoff run signoff/ftnr.toml --record` and every own check on
-that database, each also on its bad inputs (`make final-checks`), and builds
-the release 1.2 metal ECO on it meanwhile (`make metal-eco`). It then runs
-`signoff run signoff/ftnr_eco.toml --record` and the own checks on the ECO
-database (`make eco-final-checks`). From a clean checkout it takes about
-3 hours on 8 threads (178 minutes for 555188f, bad-input checks included). `make handoff` then builds the hand-off views of release
-1.2; `make handoff HANDOFF_STAGE=7_eco HANDOFF_SIGNOFF=build/signoff/full`
-builds those of release 1.1.
+`make signoff` runs two builds side by side. Releases 1.1 and 1.2 are
+rebuilt in a work tree of e29988e by that commit's own `make signoff` at 8
+threads (`make releases`), and compared with their layer digests and
+recorded figures. Release 1.3 is built from these sources at 6 threads to
+its routed ECO database, signed off with `signoff run signoff/ftnr.toml
+--record`, and held to every own check, each also on its bad inputs
+(`make final-checks`). The clock tree picture and the ten worst setup paths
+of releases 1.2 and 1.3 come last. `make handoff` then builds the hand-off
+views of release 1.3 and compares its pins with release 1.1's.
 
-Release 1.2 alone: `make eco-src` (the patched copy in `build/eco/src`),
-`make eco-bench`, `make eco-test` (with mutants and coverage),
-`make eco-bench-random`, `make metal-eco` and `make eco-final-checks`.
-Other targets: `make cases`, `make bench`, `make bench-random`,
+Other targets: `make releases`, `make cases`, `make bench`, `make bench-random`,
 `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`,
 `make route`, `make final`, `make eco`, `make early`, `make check-floorplan`
 and the single checks of `make final-checks`. The build folder is `build/`.
