@@ -211,17 +211,6 @@ foreach line [split [read $drc] "\n"] {
 close $drc
 puts "router violations: $markers"
 
-# RESERVED TRACKS
-# The M2 obstructions over open spare and revision outputs served the
-# router only, and a metal-only ECO starts without them.
-set released 0
-foreach obstruction [[ord::get_db_block] getObstructions] {
-    if {[[[$obstruction getBBox] getTechLayer] getName] ne "M2"} continue
-    odb::dbObstruction_destroy $obstruction
-    incr released
-}
-puts "reserved M2 tracks released: $released shapes"
-
 # FILL, DATABASE, LAYOUT AND NETLIST
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose

@@ -288,3 +288,25 @@ check-corner-arcs-bad: $(ARCS_DB)
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
+
+# REVISION BIT FLIP TRIAL
+# One REVISION bit is flipped on the routed ECO database as a later
+# metal-only release would do it, and the layers of the two GDS files are
+# compared. It is a trial of the method and builds no release.
+REVISION_BIT        ?= 0
+FLIP_ORFS_RESULTS    = $(FLOW_DIR)/orfs/results/asap7/ftnr/revision_flip
+FLIP_REPORT          = $(FLOW_DIR)/reports/9_revision_flip_layers.txt
+.PHONY: revision-flip
+revision-flip: $(FLOW_RESULTS)/7_eco.odb $(FLOW_RESULTS)/7_eco.gds
+	mkdir -p $(FLIP_ORFS_RESULTS) $(FLOW_DIR)/orfs/logs/asap7/ftnr/revision_flip
+	$(call flow_stage,flow/revision_flip.tcl,9_revision_flip,FTNR_INPUT=$(abspath $(FLOW_RESULTS)/7_eco.odb) \
+		FTNR_OUTPUT=$(abspath $(FLOW_RESULTS)/9_revision_flip.odb) FTNR_DEF=$(abspath $(FLIP_ORFS_RESULTS)/6_final.def) \
+		FTNR_REVISION_BIT=$(REVISION_BIT))
+	rm -f $(FLIP_ORFS_RESULTS)/6_1_merged.gds
+	$(ORFS) FLOW_VARIANT=revision_flip do-klayout_tech do-klayout do-gds-merged
+	cp $(FLIP_ORFS_RESULTS)/6_1_merged.gds $(FLOW_RESULTS)/9_revision_flip.gds
+	timeout 900 $(FLOW_PYTHON) scripts/layer_digest.py write --source "7_eco.gds before the flip" \
+		$(FLOW_RESULTS)/7_eco.gds ftnr $(FLOW_DIR)/reports/9_revision_flip_base.txt
+	status=0; timeout 900 $(FLOW_PYTHON) scripts/layer_digest.py compare $(FLOW_DIR)/reports/9_revision_flip_base.txt \
+		$(FLOW_RESULTS)/9_revision_flip.gds ftnr > $(FLIP_REPORT) || status=$$?; \
+	cat $(FLIP_REPORT); test $$status -le 1

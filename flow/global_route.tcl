@@ -68,31 +68,6 @@ dict for {group box} $spare_boxes {
     }
 }
 puts "spare groups with fewer routing tracks: [dict size $spare_boxes]"
-
-# Fewer tracks over a group leave some free, but not always those over an
-# open output. Each unused output of a spare and of a revision cell gets an
-# M2 obstruction 0.12 um wide over the middle of its M1 pin shapes, so that
-# no other net covers the tracks that a metal-only ECO lands on there. The
-# ECO stage removes them before it writes the shipped database.
-set m2 [[[ord::get_db] getTech] findLayer M2]
-set reserved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match spare_* $name] && ![regexp {u_revision.*g_bit} $name]} continue
-    if {[string match *_tie $name] || [string match *_flop $name]} continue
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} continue
-        foreach shape [$iterm getGeometries] {
-            lassign $shape layer box
-            if {[$layer getName] ne "M1"} continue
-            set middle [expr {([$box xMin] + [$box xMax]) / 2}]
-            set half [expr {round(0.06 * $dbu)}]
-            odb::dbObstruction_create $block $m2 [expr {$middle - $half}] [$box yMin] [expr {$middle + $half}] [$box yMax]
-            incr reserved
-        }
-    }
-}
-puts "open spare and revision outputs with reserved M2 tracks: $reserved shapes"
 global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
 
 # CONSTRAINTS ON ROUTED ESTIMATES

@@ -163,6 +163,53 @@ each clock by level over the placement.
 .. image:: clock_tree.png
 
 
+Release 1.3
+-----------
+
+Release 1.3 replaces the tree of ``clk`` (specification, Clocking). The
+ideas were judged in the clock tree stage alone, on the placement of the
+release 1.2 build of 555188f, with ``make check-clock-tree`` on the
+placement estimate (clock wires priced on M3) and the release 1.3 limits.
+Four ideas were tried, each from what the one before showed::
+
+    trial  tree                                               clk late at SS (ps)   skew SS / FF   SRAM pins (ps)
+    A      tree builder on the clk net, gates copied to 24      not finished: 485 of the gates over 35 ps at TT,
+           registers in 30 um as ICGx2, BUFx16f trunk           1,020 delay buffers asked in one round, latest 435 ps
+    C      as A with ICGx4 gates, no balance                    263.0 to 400.3        137.3 / 115.0   318.1 to 410.3
+    E      H-tree by script, gates of 32 in 40 um, no balance   295.9 to 367.7         71.8 /  43.7   322.0 to 351.7
+    G2     as E with 20 in 30 um, feed buffers, balance          308.2 to 341.5         33.3 /  24.4   310.8 to 347.3
+
+- In trial C the tree builder put its root buffer 64 um from the pin, which
+  the port reached only at 60.7 ps, and hung one gate on a leaf buffer
+  100 um away. Its levels were not balanced across the gates (gate clock
+  pins from 245.2 to 352.0 ps at SS).
+- Trial E, the scripted H-tree, put every register at the same depth. Its
+  spread came from gates that drove 32 registers (up to 68.8 ps at TT) and
+  from the taps' loads. Taken through the tree stage's repair and global
+  routing, the latest register read 321.5 ps on the global route, 46 ps
+  under the tree stage's estimate, since the trunk runs on M4 to M7 rather
+  than M3, and setup stood at +62.3 ps at SS and hold at +15.0 ps at FF.
+- Trial G (smaller groups and the balance, without feeds) gave 318.2 to
+  349.4 ps but a root net of 174 ps at TT over 130 um of M3 price, so the
+  feed buffers halve the root's arms in G2. G2 left the ``hclk`` port net
+  at 65.8 ps, since the tree builder placed the ``hclk`` root far from the
+  pin, so ``hclk`` got a root buffer under its pin as well.
+
+On its own placement, the tree stage of release 1.3 (build of the sources
+of a730661) gave::
+
+    clk   SS     registers  6698    7-9 |    314.7    329.0    348.4    33.6
+    clk   FF     registers  6698    7-9 |    205.6    216.1    230.4    24.8
+    clk   SS     srams        14    7-8 |    316.6    331.1    349.7    33.2
+    hclk  SS     registers  1037    5-6 |    174.1    191.3    204.3    30.2
+    slowest clock net at TT: clkbuf_root_net, 58.0 ps at TT, 60.4 ps at SS, of 1035 tree nets
+    clk SRAM pins from the register mean at SS       20.8 ps  limit   20.0 ps  FAIL
+    clk trunk nets with a non-default rule             17 of 17 trunk nets
+
+Every limit but the SRAM pins was met there, the latest SRAM being 0.8 ps
+over, and the tree was routed. After the repair of the clock tree stage the
+block had 714 hold buffers.
+
 Not done
 --------
 
