@@ -477,14 +477,15 @@ way (rows J1 to J12).
        wiring can cover it. ``dont_touch`` on the pair was set only at
        placement.
      - serious
-     - Each open revision and spare output gets an M2 obstruction over the
-       middle of its M1 pin shapes from global route to the ECO stage,
-       which removes them before it writes the shipped database. The cells
-       are ``dont_touch`` from placement on, ahead of the first tie fanout
-       repair in global routing. ``make check-spare-tracks`` counts the
-       free M2 tracks at the 32 open revision outputs as well as at the
-       spares.
-     - ``make check-spare-tracks`` on the routed release 1.3 database
+     - Partly fixed. The cells are ``dont_touch`` from placement on, ahead
+       of the first tie fanout repair in global routing, and ``make
+       check-spare-tracks`` counts the free M2 tracks at the 32 open
+       revision outputs as well as at the spares. M2 obstructions over the
+       open outputs during routing were tried and dropped, since the
+       detailed router was left with 427 violations against them. A trial
+       flip (``make revision-flip``) shows whether a bit can be moved.
+     - ``make check-spare-tracks`` and ``make revision-flip`` on the routed
+       release 1.3 database
    * - J3
      - The release 1.2 ECO gives each undecided output 5 s of Yices. Rebuilt
        beside release 1.3 on a loaded machine, an output decided in 4 s
@@ -563,6 +564,8 @@ way (rows J1 to J12).
      - Fewer routing tracks over a spare group limit how many tracks are
        used, not which, so the tracks over an output pin can still fill.
      - minor
-     - The M2 obstructions of row J2 hold the tracks over the middle of each
-       open spare output during routing.
+     - Not fixed. The M2 obstructions of row J2 held those tracks but left
+       the detailed router with 427 violations (187 M2 shorts) in the clean
+       run of a730661, so only the reduced capacity over the groups stays,
+       and the check reports the pins that it leaves short of free tracks.
      - ``make check-spare-tracks``

@@ -840,7 +840,10 @@ is not on a tie output, or when a gate, tie cell or tie net is not
 Global routing gets half of the M2 and M3 tracks over each spare group, so
 that other nets leave tracks free at the spares' inputs and outputs for a
 metal-only ECO. Release 1.2 had to leave out spares whose output pin had
-fewer than three free M2 tracks. ``make check-spare-tracks`` counts, on the
+fewer than three free M2 tracks. M2 obstructions over the open outputs
+were tried as well and dropped: the detailed router could not clear the
+shorts that they caused with the spares' tie nets and the neighbouring
+cells' nets (427 violations left from its 8th iteration on). ``make check-spare-tracks`` counts, on the
 routed database, the M2 tracks over the middle of every pin of every
 unused spare that no other net's wiring covers, and fails when a pin has
 fewer than the minimum in ``scripts/spares.mk``.
@@ -1011,9 +1014,10 @@ wiring next to the pair changes. The move is made on the routed database
 ahead of the register comparison of the ECO stage: ``dont_touch`` is lifted
 from the pair and the bit net, the pin moves, the bit net is routed again
 on M2 and ``dont_touch`` is set again, so that the comparison finds no
-other difference. This step is not part of the release 1.2 scripts and has
-not been run. During routing, the open output of every pair is kept clear
-by an M2 obstruction over the middle of its pin, as for the spares. We expect M1, V1 and M2 to change near the
+other difference. This step is not part of the release 1.2 scripts and is
+not part of any release build. ``make revision-flip`` tries it on the
+routed database of release 1.3 (one bit, ``REVISION_BIT``), writes the
+flipped layout beside it and lists the layers that differ. We expect M1, V1 and M2 to change near the
 pair, since the via on the old pin is removed, a via lands on the new pin and
 the M2 wire is extended to it. The mask list of the release that uses this
 confirms the set. ``tests/cases/revision_bit_netlist.py`` makes the same
@@ -1068,8 +1072,12 @@ nets of ``BUFx12`` reached 178 ps of slew at TT. The plan for release 1.3:
   than about 70 um and every path has the same trunk length along x.
 - Buffer sizes fall with the level: ``BUFx24`` for root, feed and branch,
   ``BUFx16f`` for slice and column, ``BUFx12f`` for taps.
-- The trunk nets, root to column, carry a non-default rule of double width
-  and double spacing on M2 to M7, and the tap nets one of double spacing.
+- The trunk nets, root to column, and the tap nets carry a non-default
+  rule of double spacing on M2 to M7. Double width is not drawn: the width
+  tables of the layers allow 24 nm and then 120 nm on M4 and M5 (18 nm and
+  90 nm on M2 and M3, 32 nm and 160 nm on M6 and M7), and a double-width
+  trunk left the detailed router 138 violations on those nets (``Rect
+  Only`` and spacing on M4 and M5) that it could not clear.
 - A leaf whose slowest sink is over 35 ps at TT on the placement estimate
   is split, the far half of its sinks going to a copy of its driver, so
   that no sink gains a level. Routing read leaves up to 1.4 times slower

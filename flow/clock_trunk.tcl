@@ -136,10 +136,11 @@ drive $root [lmap feed $feeds { $feed findITerm A }]
 puts "clock trunk: $leaves leaf buffers, $taps taps in 8 slices, [llength $tops] trunk sinks"
 
 # TRUNK RULE
-# Every net from the root to the column buffers runs long distances on the
-# upper layers, so it gets double width and double spacing. The tap nets
-# get double spacing.
-create_ndr -name clock_trunk -width {M2:M7 *2} -spacing {M2:M7 *2}
+# The trunk nets, root to column, and the tap nets get double spacing. The
+# layers' width tables allow no double width (M4 and M5 take 24 nm, then
+# 120 nm), and a double-width trunk left the router 138 violations on
+# those nets that it could not clear.
+create_ndr -name clock_trunk -spacing {M2:M7 *2}
 create_ndr -name clock_tap -spacing {M2:M7 *2}
 foreach inst [$block getInsts] {
     set name [$inst getName]
