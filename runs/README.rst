@@ -247,6 +247,25 @@ so every figure on a macro path is an estimate.
      - 0
      - 0
      - 18,534
+   * - `Release 1.3 <release_1.3.rst>`_ (a730661, clean run)
+     - releases 1.1 and 1.2 rebuilt equal to their digests and signed off;
+       release 1.3 detailed route stopped at its 10th iteration (M2
+       obstructions at the spares)
+     - 0 (+65.1, global route)
+     - 0
+     - +15.0 (global route)
+     - 0
+     - 435 (stopped)
+     - 18,580
+   * - `Release 1.3 <release_1.3.rst>`_ (2ed1c3f, from global route on)
+     - detailed route stopped at its 11th iteration (double-width trunk
+       rule)
+     - 0 (+67.8, global route)
+     - 0
+     - +14.6 (global route)
+     - 0
+     - 138 (stopped)
+     - 18,574
 
 Area is cell and macro area as placed (the first row is the synthesized
 netlist before scan). Hold is the worst hold slack before the clock tree,

@@ -208,10 +208,20 @@ of a730661) gave::
 
 Every limit but the SRAM pins was met there, the latest SRAM being 0.8 ps
 over, and the tree was routed. After the repair of the clock tree stage the
-block had 714 hold buffers.
+block had 714 hold buffers. Global routing gave the latest register
+322.4 ps of network latency at SS on its own estimate.
+
+Neither of the first two routes finished (`Release 1.3 <release_1.3.rst>`_).
+The second one stopped on the trunk itself: a rule of double width breaks
+the width tables of M4 and M5 (24 nm, then 120 nm), and the router kept 138
+violations on the trunk nets. The trunk rule is now double spacing alone.
+No routed and extracted figure of the release 1.3 tree is recorded yet.
 
 Not done
 --------
+
+The list below is that of release 1.1. The release 1.3 sources address its
+three items with the scripted tree, not yet routed to the end.
 
 - No non-default rule on the trunk. The tree is still built with
   ``-apply_ndr none``, and a wider rule on the trunk was not tried in this

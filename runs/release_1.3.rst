@@ -29,7 +29,23 @@ threads (and, for its first hour, a CI run)::
     SIGNOFF PASS ftnr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     final checks: 18 passed, 0 failed
     base-digest-bad: 90/0 hash differs, no other layer
-RELEASE_1_2_LINES
+    SIGNOFF PASS ftnr-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+    final checks: 18 passed, 0 failed
+    changed layers: 9
+    mask-list-bad: 90/0 changed by 15.1160 um2, no other layer
+    layer-digest: all 43 layers equal to signoff/release_1.2_layers.txt (48.8 s)
+    release-digest-bad: 90/0 hash differs, no other layer
+    release-record: the figures recorded for releases 1.1 and 1.2 equal the committed ones
+    release-record: FAIL, the recorded figures of releases 1.1 and 1.2 changed
+
+The last line is the bad input of ``release-record`` (one figure changed
+in a copy of the committed file), which must fail. Both releases are
+therefore rebuilt equal to the released layouts in every layer, sign off
+again and record the same figures. The copy's own build took 144 minutes
+from synthesis to the release 1.2 GDS, next to the release 1.3 build and
+a CI run on the same 15 cores. The ten worst setup paths of the rebuilt
+release 1.2 at SS, on the flow's SPEF (``make worst-paths``), are given
+below beside those of release 1.3.
 
 ``lock`` is not applicable in the work tree, since no lock folder stands
 beside it (design review row J6). The copy's locked limits file was
@@ -76,13 +92,55 @@ Release 1.3 of 2ed1c3f
 ----------------------
 
 The stages up to the clock tree do not read the changed script, so the
-build of 2ed1c3f took the synthesis, placement and clock tree databases
-of the clean run of a730661, whose hashes matched, and was run from global
-route on at 6 threads: ``make eco``, ``signoff run --record``, ``make
-final-checks``, the clock tree picture and the worst setup paths. It is not
-a clean ``make signoff``.
+build of 2ed1c3f took the synthesis, placement and clock tree databases of
+the clean run of a730661, whose hashes matched, and ran from global route
+on at 6 threads. Global routing ended with no overflow, setup +67.8 ps at
+SS and hold +14.6 ps at FF. The detailed router fell from 27,067 to 140
+violations by its 9th iteration and then stayed at 138::
 
-RELEASE_1_3_RESULTS
+    Viol/Layer          M2     M4     M5
+    EOL                  0      1      0
+    Metal Spacing        1     15      0
+    Rect Only            0     39     78
+    eolKeepOut           1      3      0
+
+Nearly all of them were on the trunk nets (``clkbuf_column_1_net`` 21,
+``clkbuf_branch_0_net`` 18, ``clkbuf_slice_0_net`` 12 and so on). The
+trunk rule asked for double width, and the width tables of the platform's
+layers allow only 24 nm and then 120 nm on M4 and M5, so the router's
+wide jogs there broke the rectangle and spacing rules. We stopped the
+route and took the width out of the rule (cf609b3), keeping double
+spacing on the trunk and the taps.
+
+Release 1.3 of cf609b3
+----------------------
+
+The build of cf609b3 took the placement of the clean run of a730661, whose
+hashes matched, and ran from the clock tree stage on at 6 threads, to the
+routed and extracted database before the ECO stage (``make final``). It is
+not a clean ``make signoff`` and runs no sign-off. It was routing when this record was written, and its figures are not recorded yet.
+
+Ten worst setup paths
+---------------------
+
+At SS on the flow's SPEF, launch is the launching register's late clock
+arrival and capture the capturing register's early one, both from the
+pin, as the timer uses them. Release 1.2, rebuilt in the run of a730661::
+
+    rank     slack    launch   capture  startpoint -> endpoint
+    1         29.8     489.1     352.6  u_forward/surv_state[4]$_SDFF_PN1_/QN -> u_forward/cand_metric_q[57]$_DFF_P_/D
+    2         30.2     489.1     352.5  u_forward/surv_state[4]$_SDFF_PN1_/QN -> u_forward/cand_metric_q[56]$_DFF_P_/D
+    3         36.4     412.6     351.3  u_backward/u_branch_metric/bank_q$_DFF_P_/QN -> u_backward/u_branch_metric/branch[296]$_DFF_P_/D
+    4         37.2     489.1     352.8  u_forward/surv_state[4]$_SDFF_PN1_/QN -> u_forward/cand_metric_q[58]$_DFF_P_/D
+    5         38.5     412.6     350.7  u_backward/u_branch_metric/bank_q$_DFF_P_/QN -> u_backward/u_branch_metric/branch[217]$_DFF_P_/D
+    6         38.6     453.5     353.4  u_forward/u_branch_metric/bank_q$_DFF_P_/QN -> u_forward/u_branch_metric/branch[259]$_DFF_P_/D
+    7         41.3     412.6     357.0  u_backward/u_branch_metric/bank_q$_DFF_P_/QN -> u_backward/u_branch_metric/branch[297]$_DFF_P_/D
+    8         44.2     453.5     352.5  u_forward/u_branch_metric/bank_q$_DFF_P_/QN -> u_forward/u_branch_metric/branch[349]$_DFF_P_/D
+    9         44.4     453.5     355.7  u_forward/u_branch_metric/bank_q$_DFF_P_/QN -> u_forward/u_branch_metric/branch[141]$_DFF_P_/D
+    10        45.8     453.5     352.2  u_forward/u_branch_metric/bank_q$_DFF_P_/QN -> u_forward/u_branch_metric/branch[296]$_DFF_P_/D
+
+In release 1.2 the worst paths launch 60 to 136 ps later than they
+capture, the spread of the release 1.1 tree. Release 1.3 has no routed database with extracted parasitics yet, so its table is not made.
 
 Liberty margin on the ``ahb_hwrite`` setup arc
 ----------------------------------------------
@@ -155,4 +213,22 @@ libraries, not sign-off's own extraction.
 Not done or not checked
 -----------------------
 
-NOT_DONE
+- Release 1.3 has no sign-off run, no ECO stage, no hand-off views and no
+  clean ``make signoff``. Its setup, hold, power and hold-buffer count
+  against release 1.1 (setup +30.3 ps, hold +9.1 ps, clock power 2.89 mW,
+  total 70.4 mW, 1,431 hold buffers) are not measured yet, and
+  ``make handoff-pins`` has not run on a release 1.3 hand-off.
+- ``make check-spare-tracks`` has not run on a routed release 1.3
+  database. On release 1.1 it fails at every threshold (205 pins below 2
+  free M2 tracks), which was routed without the reduced capacity.
+- The revision bit flip (``make revision-flip``) has not been run, so the
+  masks that one bit changes (M1, V1 and M2 expected) are not measured
+  (design review row J1).
+- The SRAM clock pins reached 20.8 ps from the register mean on the tree
+  stage's estimate, over the 20 ps limit. The tree was routed as it stands.
+- The release 1.2 ECO gives undecided outputs 5 s of Yices each, so a
+  loaded machine could rebuild a different release 1.2 (row J3). The run of
+  a730661 rebuilt it equal to its digest next to two other builds.
+- Kept open as listed for this release: SDCs read in OpenROAD only, the ECO
+  route's listed-pin retry (``DRT-1231``), and the upper wiring of touched
+  nets routed again in a metal ECO (row G2).

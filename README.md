@@ -19,15 +19,42 @@ squares mark the spare groups whose cells the ECO used (100 spares).
 
 ## Status
 
-The sources are now release 1.3, a respin of every layer with the function
-of release 1.2 in the RTL, REVISION (0x3F8) reading 0x00000103 from
-revision cells, a clock tree built by script for hand-off (specification,
-Clocking), a revised spare mix and reserved tracks at the spares. Release
-1.3 has not yet been built to sign-off from a clean checkout, so it is
-**not signed off**, and no figure below is of release 1.3. Releases 1.1 and
-1.2 are rebuilt by `make signoff` from the commit that signed them off
-(specification, Rebuild of releases 1.1 and 1.2). Their figures below come
-from the clean run of 555188f.
+The sources are release 1.3, a respin of every layer with the function of
+release 1.2 in the RTL, REVISION (0x3F8) reading 0x00000103 from revision
+cells, a `clk` tree built by script for hand-off (specification, Clocking),
+a revised spare mix and fewer routing tracks over the spare groups.
+**Release 1.3 is not signed off**: no build of it has reached sign-off yet.
+Releases 1.1 and 1.2 stay signed off, and `make signoff` now rebuilds them
+from e29988e, the commit that signed them off (specification, Rebuild of
+releases 1.1 and 1.2). See [Release 1.3](runs/release_1.3.rst).
+
+- The clean `make signoff` of a730661 (fresh clone, empty build folder)
+  rebuilt both earlier releases beside the release 1.3 build: release 1.1
+  equal to its layer digest in all 43 layers, **SIGNOFF PASS** (27 checks,
+  `lock` not applicable in the work tree), 18 of 18 own checks; release 1.2
+  **SIGNOFF PASS** (29 checks), 18 of 18 own checks, 9 changed masks, equal
+  to its new layer digest in all 43 layers; recorded figures of both equal
+  to the committed ones; the tools list, digest and record comparisons each
+  failed on their bad inputs.
+- Release 1.3's route did not finish in that run, nor in the next build.
+  M2 obstructions over open spare outputs left the detailed router at 427
+  violations (dropped in 2ed1c3f), and then a double-width rule on the clock
+  trunk, which the platform's width tables do not allow, left it at 138
+  (rule changed to double spacing in cf609b3).
+- No routed release 1.3 database with extracted parasitics is recorded
+  yet. A build of cf609b3 from the clock tree stage on was routing when
+  these records were written.
+- On the tree stage's estimate the new `clk` tree gives registers at 314.7
+  to 348.4 ps at SS (skew 33.6 ps; release 1.1 379 to 496 ps, 116.4 ps),
+  24.8 ps of skew at FF, SRAM pins up to 20.8 ps from the register mean
+  (limit 20), 58.0 ps of worst clock net slew at TT and `hclk` at 30.2 ps,
+  with every register 7 cells below the pin.
+- CI (`.ci/run`, empty HOME) passed on a730661: 7 passed, 0 failed,
+  23 minutes. It passed on cf609b3 as well: 7 passed, 0 failed, 23 minutes.
+
+The table below holds releases 1.1 and 1.2 as signed off in the clean run
+of 555188f; the run of a730661 rebuilt both equal to their digests and
+recorded figures.
 
 One `make signoff THREADS=8` of 555188f in a fresh clone with an empty
 build folder built release 1.1 from its own sources, compared it with the
@@ -143,11 +170,13 @@ release:
   once, on `u_backward/u_branch_metric/branch[374]` D (release 1.0: once,
   on a scan-enable pin).
 - The trunk of the `clk` tree has nets up to 178 ps of slew at TT after
-  routing. No sink sees it, and the tree has no non-default rule.
-- The clock gates are not moved towards their sinks and the tree uses one
-  buffer size; neither was tried.
+  routing, and no non-default rule. The release 1.3 sources replace the
+  tree (gates at their sinks, buffer sizes by level, double spacing on the
+  trunk); not yet routed to the end.
 - The FF Liberty check passes with 2.6 ps of margin in release 1.1 (1.8 ps
-  at SS and FF in release 1.2, on the setup arc of `ahb_hwrite`), and the
+  at SS and FF in release 1.2, on the setup arc of `ahb_hwrite`, traced to
+  the longer REVISION path under the chip's fixed `hclk` uncertainty, see
+  [Release 1.3](runs/release_1.3.rst)), and the
   hand-off SDCs were read in OpenROAD only. The models carry no derate, since
   `write_timing_model` leaves it out, so the chip must apply the derates of
   the integration notes.
@@ -163,6 +192,8 @@ release:
   the fakerams; the chip merges the memory release's layout.
 - The spare cells' pins are not landed above M1, so every metal-only
   change lands new VIA12s on M1 pins, and the spare mix has no MUX2.
+- A REVISION bit flip has a trial stage (`make revision-flip`) that has not
+  been run (design review row J1).
 
 ## Hand-off
 
