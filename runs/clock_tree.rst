@@ -209,7 +209,8 @@ of a730661) gave::
 Every limit but the SRAM pins was met there, the latest SRAM being 0.8 ps
 over, and the tree was routed. After the repair of the clock tree stage the
 block had 714 hold buffers. Global routing gave the latest register
-322.4 ps of network latency at SS on its own estimate.
+326.8 ps of network latency at SS on its own estimate (322.4 ps in the
+build of 2ed1c3f, whose global route had no obstructions).
 
 Neither of the first two routes finished (`Release 1.3 <release_1.3.rst>`_).
 The second one stopped on the trunk itself: a rule of double width breaks
