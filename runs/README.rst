@@ -266,6 +266,15 @@ so every figure on a macro path is an estimate.
      - 0
      - 138 (stopped)
      - 18,574
+   * - `Release 1.3 <release_1.3.rst>`_ (cf609b3, from the clock tree
+       stage on)
+     - routed and extracted before the ECO stage, no sign-off
+     - 0 (+47.3)
+     - 0
+     - -3.4
+     - 0
+     - 0
+     - 18,574
 
 Area is cell and macro area as placed (the first row is the synthesized
 netlist before scan). Hold is the worst hold slack before the clock tree,

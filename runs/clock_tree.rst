@@ -216,7 +216,13 @@ Neither of the first two routes finished (`Release 1.3 <release_1.3.rst>`_).
 The second one stopped on the trunk itself: a rule of double width breaks
 the width tables of M4 and M5 (24 nm, then 120 nm), and the router kept 138
 violations on the trunk nets. The trunk rule is now double spacing alone.
-No routed and extracted figure of the release 1.3 tree is recorded yet.
+With double spacing alone, the build of cf609b3 routed clean. On its routed
+database before the ECO stage, with the flow's SPEF, the ``clk`` registers
+are at 281.3 to 322.9 ps at SS (skew 41.7 ps; 32.2 ps at FF), the SRAM pins
+within 18.0 ps of the register mean, and every trunk net carries its rule.
+The slowest clock net is a tap net at 60.2 ps at TT, 0.2 ps over, and the
+``hclk`` skew is 43.4 ps at SS against 31.2 ps. The full comparison with
+release 1.1 is in the release 1.3 record.
 
 Not done
 --------

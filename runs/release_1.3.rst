@@ -118,7 +118,66 @@ Release 1.3 of cf609b3
 The build of cf609b3 took the placement of the clean run of a730661, whose
 hashes matched, and ran from the clock tree stage on at 6 threads, to the
 routed and extracted database before the ECO stage (``make final``). It is
-not a clean ``make signoff`` and runs no sign-off. It was routing when this record was written, and its figures are not recorded yet.
+not a clean ``make signoff`` and runs no sign-off.
+
+The detailed router fell from 26,512 violations to 4,247, 62, 4 and 0, and
+the final stage wrote the database, the flow's SPEF and the GDS (picture
+``release_1.3_route.png``). On that database before the ECO stage, with
+the flow's SPEF::
+
+    slow  setup worst slack      47.3 ps
+    slow  hold  worst slack      -3.4 ps
+    fast  hold  worst slack      -3.8 ps
+    clk   SS     registers  6698    7-9 |    281.3    297.0    322.9    41.7
+    clk   FF     registers  6698    7-9 |    177.0    188.5    209.2    32.2
+    clk   SS     srams        14    7-8 |    285.6    298.0    315.0    29.4
+    hclk  SS     registers  1037    5-6 |    160.2    182.0    203.6    43.4
+    hclk  FF     registers  1037    5-6 |     89.8    101.6    114.9    25.1
+    slowest clock net at TT: clkbuf_tap_19_net, 60.2 ps at TT, 72.4 ps at SS, of 1035 tree nets
+    check-clock-tree: FAIL, hclk register skew at SS 43.4 ps over 31.2 ps; clock net slew at TT 60.2 ps over 60.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (ECO database, run of 555188f)
+     - release 1.3 (routed, before ECO, build of cf609b3)
+     - limit
+   * - ``clk`` register insertion at SS (ps)
+     - 379.3 to 495.7
+     - 281.3 to 322.9
+     - 350
+   * - ``clk`` register skew at SS / FF (ps)
+     - 116.4 / 98.1
+     - 41.7 / 32.2
+     - 60 / 60
+   * - SRAM pins from the register mean at SS / FF (ps)
+     - mean 17.3 / 0.5
+     - at most 18.0 / 12.9
+     - 20 / 20
+   * - worst clock net slew at TT (ps)
+     - 178 on a trunk net (first build)
+     - 60.2 on a tap net
+     - 60
+   * - ``hclk`` register skew at SS / FF (ps)
+     - 31.2 / 21.9
+     - 43.4 / 25.1
+     - 31.2
+   * - ``clk`` buffers and dummy loads
+     - 709 and 128
+     - 491 and 0
+     -
+   * - levels from the pin to the registers
+     - 8 to 12
+     - 7 to 9
+     -
+
+The ``clk`` tree meets its insertion, skew and SRAM targets after routing.
+Two targets are missed: one tap net is 0.2 ps over the 60 ps slew limit at
+TT, and the ``hclk`` skew grew from 30.2 ps on the tree stage's estimate to
+43.4 ps at SS after routing. Both stand as pending rows. The figures come
+from the flow's own extraction of a database that the ECO stage has not
+repaired (hold is -3.4 ps there), so they are not sign-off figures.
 
 Ten worst setup paths
 ---------------------
@@ -140,7 +199,22 @@ pin, as the timer uses them. Release 1.2, rebuilt in the run of a730661::
     10        45.8     453.5     352.2  u_forward/u_branch_metric/bank_q$_DFF_P_/QN -> u_forward/u_branch_metric/branch[296]$_DFF_P_/D
 
 In release 1.2 the worst paths launch 60 to 136 ps later than they
-capture, the spread of the release 1.1 tree. Release 1.3 has no routed database with extracted parasitics yet, so its table is not made.
+capture, the spread of the release 1.1 tree. Release 1.3, on the routed database of cf609b3 before its ECO stage::
+
+    rank     slack    launch   capture  startpoint -> endpoint
+    1         47.3     315.1     243.0  u_backward/u_branch_metric/bank_q$_DFF_P_/QN -> u_backward/u_branch_metric/branch[401]$_DFF_P_/D
+    2         50.0     315.1     242.3  u_backward/u_branch_metric/bank_q$_DFF_P_/QN -> u_backward/u_branch_metric/branch[204]$_DFF_P_/D
+    3         50.2     315.1     243.2  u_backward/u_branch_metric/bank_q$_DFF_P_/QN -> u_backward/u_branch_metric/branch[152]$_DFF_P_/D
+    4         52.7     315.1     242.7  u_backward/u_branch_metric/bank_q$_DFF_P_/QN -> u_backward/u_branch_metric/branch[334]$_DFF_P_/D
+    5         53.4     299.1     248.2  u_forward/surv_state[4]$_SDFF_PN1_/QN -> u_forward/cand_metric_q[41]$_DFF_P_/D
+    6         54.3     315.1     242.6  u_backward/u_branch_metric/bank_q$_DFF_P_/QN -> u_backward/u_branch_metric/branch[154]$_DFF_P_/D
+    7         58.2     315.1     243.6  u_backward/u_branch_metric/bank_q$_DFF_P_/QN -> u_backward/u_branch_metric/branch[402]$_DFF_P_/D
+    8         59.4     315.1     243.4  u_backward/u_branch_metric/bank_q$_DFF_P_/QN -> u_backward/u_branch_metric/branch[230]$_DFF_P_/D
+    9         59.4     315.1     242.6  u_backward/u_branch_metric/bank_q$_DFF_P_/QN -> u_backward/u_branch_metric/branch[336]$_DFF_P_/D
+    10        59.9     315.1     242.4  u_backward/u_branch_metric/bank_q$_DFF_P_/QN -> u_backward/u_branch_metric/branch[386]$_DFF_P_/D
+
+The worst path gains 17.5 ps, and its launch and capture arrivals are 72 ps
+apart against 136 ps in release 1.2.
 
 Liberty margin on the ``ahb_hwrite`` setup arc
 ----------------------------------------------
@@ -225,7 +299,9 @@ Not done or not checked
   masks that one bit changes (M1, V1 and M2 expected) are not measured
   (design review row J1).
 - The SRAM clock pins reached 20.8 ps from the register mean on the tree
-  stage's estimate, over the 20 ps limit. The tree was routed as it stands.
+  stage's estimate, over the 20 ps limit, and 18.0 ps after routing.
+- The ``hclk`` skew (43.4 ps at SS after routing) and one tap net's slew
+  (60.2 ps at TT) miss their limits. Neither has had a second attempt.
 - The release 1.2 ECO gives undecided outputs 5 s of Yices each, so a
   loaded machine could rebuild a different release 1.2 (row J3). The run of
   a730661 rebuilt it equal to its digest next to two other builds.

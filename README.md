@@ -9,13 +9,13 @@ fixed latency. An AHB-Lite slave on the fabric clock holds the configuration
 and status. The block is hardened once in ASAP7 at 800 MHz, with 14 SRAM
 macros of the new release, and placed four times on the demodulator ASIC.
 
-![routed block](runs/release_1.2.png)
+![routed block](runs/release_1.3_route.png)
 
-The picture is the routed block of release 1.2 (M = 4), the metal ECO of
-release 1.1, from the clean run of 555188f: the SRAM row along the south
-edge, prefilter and AHB slave at the west end, recursions and combiner above
-the row, with the M7 to M9 power straps over the whole strip. The red
-squares mark the spare groups whose cells the ECO used (100 spares).
+The picture is the routed block of release 1.3 (M = 4) before its ECO
+stage, from the build of cf609b3 that ran from the clock tree stage on
+(not a clean run): the SRAM row along the south edge, prefilter and AHB
+slave at the west end, recursions and combiner above the row, with the M7
+to M9 power straps over the whole strip.
 
 ## Status
 
@@ -41,9 +41,17 @@ releases 1.1 and 1.2). See [Release 1.3](runs/release_1.3.rst).
   violations (dropped in 2ed1c3f), and then a double-width rule on the clock
   trunk, which the platform's width tables do not allow, left it at 138
   (rule changed to double spacing in cf609b3).
-- No routed release 1.3 database with extracted parasitics is recorded
-  yet. A build of cf609b3 from the clock tree stage on was routing when
-  these records were written.
+- The build of cf609b3, run from the clock tree stage on with the
+  placement of a730661, routed clean (0 router violations). On its routed
+  database before the ECO stage, with the flow's SPEF, `make
+  check-clock-tree` gives `clk` registers at 281.3 to 322.9 ps at SS (limit
+  350), skew 41.7 ps at SS and 32.2 ps at FF (limit 60), SRAM pins within
+  18.0 ps of the register mean (limit 20), 17 of 17 trunk nets with their
+  rule, 491 `clk` buffers and no dummy load. It fails on the slowest clock
+  net, a tap net at 60.2 ps at TT (72.4 ps at SS; limit 60, trunk nets of
+  release 1.1 up to 178 ps), and on the `hclk` skew, 43.4 ps at SS against
+  31.2 ps (25.1 ps at FF). Setup is +47.3 ps at SS and hold -3.4 ps before
+  the ECO stage, which was not run. No sign-off ran on release 1.3.
 - On the tree stage's estimate the new `clk` tree gives registers at 314.7
   to 348.4 ps at SS (skew 33.6 ps; release 1.1 379 to 496 ps, 116.4 ps),
   24.8 ps of skew at FF, SRAM pins up to 20.8 ps from the register mean
