@@ -340,7 +340,7 @@ Resets
        cycle after it is served. All registers return to their reset values
        and MODIFIED is 1. The core keeps running on the configuration it has,
        including a load that it had already started. A pending apply or
-       snapshot is dropped.
+       snapshot is dropped, and a dropped snapshot clears no flag.
    * - both
      - Both of the above. The core runs with a zero configuration until
        software writes and applies one.

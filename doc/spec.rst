@@ -573,16 +573,24 @@ falls when the synchronized request is 0 or the fabric is seen in reset.
 ``configured`` is cleared by a core reset and set by a load.
 
 Snapshot: ``snap_req`` rises on an accepted SNAPSHOT while the core is running
-and nothing is pending, together with the held CLEAR bit. The core captures
+and SNAPSHOT_PENDING is 0, together with the held CLEAR bit. The core captures
 its counters, flags and adapted taps (t[i] of both rails) when it sees the
 request, and raises ``snap_ack``. The captured values include every event up
-to the capture edge. With CLEAR, the flags are cleared after the capture, but
-an event in the cycle after it still sets its flag, so every event is
-reported once. The
+to the capture edge. The
 fabric copies the captured words into its status registers in the first cycle
 that it sees the acknowledge while its own ``snap_req`` is still 1, and drops
 the request. The core drops the acknowledge when it sees the request fall. A
-core reset seen by the fabric drops ``snap_req``. The capture registers are
+core reset seen by the fabric drops ``snap_req``, and so does the first edge
+of a fabric reset.
+
+With CLEAR, the core clears the flags only once the fabric has copied the
+words. It takes the request falling while it sees the fabric running as the
+copy, if it still sees the fabric running two cycles later. The wait is
+needed because ``hrst_n`` can reach the core's synchronizer one cycle after
+the request that the reset drops. The cleared flags keep every event after
+the capture edge, so every event is reported once. A request that falls at a
+fabric reset clears nothing, and the flags are reported by the next
+snapshot. The capture registers are
 not reset by ``rst_n``, so a snapshot whose acknowledge was already sent
 completes with consistent data even across a core reset.
 

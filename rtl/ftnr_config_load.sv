@@ -189,8 +189,11 @@ module ftnr_config_load (
   logic [2:0]  flags_next;
   logic [2:0]  flag_events;
   logic        snap_capture;
-  logic        snap_captured;
-  logic        clear_held;
+  logic        clear_wanted;              // CLEAR of the last capture, not yet applied
+  logic [2:0]  kept_events;               // flag events since the capture
+  logic        copy_seen;
+  logic [1:0]  copy_confirm;
+  logic        clear_now;
 
   assign frame_count_next = frame_count + 16'(frame_event);
   assign flag_events      = {sat_tap_event, sat_y_event, overrun_event};
@@ -207,13 +210,17 @@ module ftnr_config_load (
     frame_count <= rst_n ? frame_count_next : 16'd0;
   end
 
-  // CLEAR takes effect in the cycle after the capture, on the flags as they
-  // were captured, so an event in that cycle is kept.
+  // CLEAR takes effect only once the fabric has copied the snapshot, which the
+  // core sees as the request falling while the fabric is out of reset. A fabric
+  // reset also drops the request, and hrst_n can reach fabric_running up to a
+  // cycle after snap_req reaches snap_req_sync, so the fabric must still be
+  // seen running for two more cycles. The flags then keep every event after
+  // the capture edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flags <= '0;
-    end else if (snap_captured && clear_held) begin
-      flags <= flag_events;
+    end else if (clear_now) begin
+      flags <= kept_events | flag_events;
     end else begin
       flags <= flags_next;
     end
@@ -231,17 +238,34 @@ module ftnr_config_load (
     end
   end
 
+  // CLEAR AFTER THE COPY
+
+  assign copy_seen = snap_ack && !snap_req_sync && fabric_running;
+  assign clear_now = copy_confirm[1] && fabric_running;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      snap_captured <= 1'b0;
-    end else begin
-      snap_captured <= snap_capture;
+    if (!rst_n || !fabric_running) begin
+      clear_wanted <= 1'b0;
+    end else if (snap_capture) begin
+      clear_wanted <= snap_clear;
+    end else if (clear_now) begin
+      clear_wanted <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (snap_capture) begin
-      clear_held <= snap_clear;
+    if (!rst_n || !fabric_running) begin
+      copy_confirm <= '0;
+    end else begin
+      copy_confirm <= {copy_confirm[0], copy_seen && clear_wanted};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || snap_capture) begin
+      kept_events <= '0;
+    end else begin
+      kept_events <= kept_events | flag_events;
     end
   end
 
@@ -275,5 +299,8 @@ module ftnr_config_load (
 
   assert property (@(posedge clk) disable iff (!ftnr.rst_n || !rst_n)
     !(snap_ack && $past(snap_ack)) || snap_data == $past(snap_data));
+
+  assert property (@(posedge clk) disable iff (!ftnr.rst_n || !rst_n)
+    !(snap_capture && clear_wanted));
 
 endmodule
