@@ -157,7 +157,7 @@ addresses. Bits not listed read 0 and are ignored on write.
      - W
      - 0
      - bit 0 APPLY, bit 1 SNAPSHOT, bit 2 CLEAR (with SNAPSHOT, clears the
-       sticky flags after they are captured); reads 0
+       sticky flags once the snapshot has been copied); reads 0
    * - 0x004
      - ``STATUS``
      - R
@@ -257,7 +257,8 @@ STATUS fields:
        snapshot, modulo 65,536
 
 CORE_CONFIGURED and CORE_RUNNING pass through synchronizers and follow the
-core within a few ``hclk`` cycles.
+core within three ``hclk`` cycles, counted to the end of the address phase of
+the STATUS read.
 
 
 AHB transfers
@@ -267,14 +268,17 @@ AHB transfers
   are 1 at a rising edge of ``hclk``. IDLE and BUSY transfers get a
   zero-wait OKAY response.
 - Reads and writes complete with no wait state. Read data is driven only in
-  the data phase of a read and is 0 otherwise. A write takes effect at the end
-  of its data phase, so a read in the next transfer returns the new value.
+  the data phase of a read and is 0 otherwise. It is 0 in both cycles of an
+  ERROR response. A write takes effect at the end of its data phase, so a read
+  in the next transfer returns the new value.
 - A transfer with ``ahb_hsize`` other than word, or with ``ahb_haddr[1:0]``
   not 0, gets an ERROR response and has no effect.
 - Unmapped addresses read 0 and ignore writes, with OKAY. Writes to read-only
   registers are ignored, with OKAY.
 - ERROR is the two-cycle response of AHB-Lite: ``ahb_hreadyout`` low and
   ``ahb_hresp`` high, then both high.
+- ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0 in every cycle that is not
+  the slave's own data phase.
 
 
 Applying a configuration
@@ -284,14 +288,17 @@ Software writes the configuration registers and then writes APPLY. The
 configuration is loaded into the core as a whole and applies to whole frames:
 from a frame start, every later step uses it and every earlier step keeps the
 old one. APPLY_PENDING is set from the APPLY write until the handshake has
-returned to idle.
+returned to idle. It falls within 36 core cycles of the start of the load
+slot.
 
 - The core loads at the first frame start at which the older of its two
   configuration banks is no longer needed by any step in the detector. That
   frame start comes no earlier than 529 to 784 slots after the last step
   that used the older bank. When no pair has arrived for 1,024 slots (2,048 core cycles), the core
   loads at once, without a frame start. The specification gives the exact
-  rule.
+  rule. A slot that starts 9 core cycles or more after the end of the APPLY
+  data phase can take the load, one that starts fewer than 5 cannot, and one
+  in between may or may not.
 - A write to a configuration register while APPLY_PENDING is 1 gets an ERROR
   response and has no effect. This includes a write whose data phase
   directly follows the data phase of the APPLY write.
@@ -303,6 +310,8 @@ taps into STATUS, ``TAP_I`` and ``TAP_Q`` through a second handshake. With
 CLEAR, the core clears its sticky flags after the copy, so each flag is seen
 once. Until SNAPSHOT_PENDING falls, reads return the previous snapshot or the
 new one, register by register; once it is 0 all of them are from one instant.
+SNAPSHOT_PENDING falls within 40 core cycles of the end of the SNAPSHOT data
+phase, or of the first edge of a core reset that meets it.
 SNAPSHOT while SNAPSHOT_PENDING is 1, or while the core is in reset, is
 ignored. APPLY and SNAPSHOT may be written together and do not interact.
 
@@ -322,12 +331,12 @@ Resets
        after it is accepted. The core's configuration, adapted taps, frame
        counter and flags clear. Pairs accepted before the reset give no LLR.
        The first LLRs come out at the fixed latency after the first pairs.
-       A pending snapshot is dropped, unless the core had already
-       acknowledged it, in which case it completes. When the core leaves
-       reset and
-       MODIFIED is 0, the fabric applies its registers again on its own
-       (a pending APPLY included), and APPLY_PENDING shows it. When
-       MODIFIED is 1, nothing is loaded, CORE_CONFIGURED stays 0 and the
+       A SNAPSHOT whose data phase ended 16 core cycles or more before the
+       first edge of the reset completes, with values from before the reset.
+       One nearer to it completes in the same way or is dropped. When the
+       core leaves reset and MODIFIED is 0, the fabric applies its registers
+       again on its own (a pending APPLY included), and APPLY_PENDING shows
+       it. When MODIFIED is 1, nothing is loaded, CORE_CONFIGURED stays 0 and the
        registers stay writable until APPLY. An APPLY written while the core
        is in reset waits, pending, until the core leaves reset. The reload
        request reaches the core at most 32 core cycles after release, and
@@ -339,8 +348,12 @@ Resets
        ``ahb_hresp`` and ``ahb_hrdata`` are 0, and a transfer in the first
        cycle after it is served. All registers return to their reset values
        and MODIFIED is 1. The core keeps running on the configuration it has,
-       including a load that it had already started. A pending apply or
-       snapshot is dropped, and a dropped snapshot clears no flag.
+       including a load that it had already started. A load slot that
+       starts between the ``hclk`` edge before the first edge of the reset
+       and four core cycles after that edge may or may not take a pending
+       apply. A later one does not. A pending apply or snapshot is dropped,
+       and a dropped snapshot clears no flag. A transfer whose data phase
+       ends at the first edge of the reset has no effect.
    * - both
      - Both of the above. The core runs with a zero configuration until
        software writes and applies one.

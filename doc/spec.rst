@@ -189,7 +189,8 @@ symbols only:
   of slot s+4 of the same rail reads the taps. Updates are applied in slot
   order, each to the accumulators as they are then.
 - A configuration load at slot s sets c[i] = init[i] << 8 for the FIR of slot
-  s and discards every update from slots before s that has not been applied.
+  s and discards every update from slots before s that has not been applied,
+  the update of slot s-4 included. A discarded update sets no flag.
 
 The pilot symbols are bit n of two fixed 32-bit words, bit 0 first: x(n) = +1
 for a 0 bit and -1 for a 1 bit. The words are ``32'h5A827999`` on rail I and
@@ -500,6 +501,28 @@ registered at offset 9 of that slot (offset 11 of the forward pass's last
 slot), five cycles before the backward recursion needs them at offset 14. The testbench
 checks these offsets through the latency of every LLR and through step 0 and
 step 255 of each window.
+
+Snapshot capture. The capture edge is the edge at which the core registers
+the snapshot words. The first capture edge that includes an event is given
+below, with E = E(s) of the fill pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - first capture edge that includes it
+   * - frame start of slot s (frame counter)
+     - E + 1
+   * - overrun, the dropped pair sampled at edge n (flag)
+     - n + 1
+   * - clamped y of slot s (flag)
+     - E + 5 (rail Q E + 6)
+   * - tap update of slot s (adapted taps)
+     - E + 8
+   * - clamped tap in the update of slot s (flag)
+     - E + 9
+   * - configuration load at slot s (adapted taps)
+     - E + 2
 
 
 Configuration
