@@ -11,9 +11,13 @@ time and verify the block from the hand-off views alone. What the block
 does at its ports is in the interface document, and its inside in the
 specification.
 
-Measured figures come from the routed database of commit 734e5e0 (release 1.0) and its
-sign-off run. They stand only in the tables and paragraphs that name that
-run, so that a later run can replace them in place.
+Measured figures come from the routed database of commit 734e5e0 (release
+1.0) and its sign-off run. They stand only in the tables and paragraphs that
+name that run, so that a later run can replace them in place. They are
+release 1.0 figures. Release 1.3 has a new placement and a new clock tree,
+and its routed database has not been signed off, so the clock arrival,
+scan chain, IR drop and power tables below must not be used to balance or
+budget a release 1.3 instance.
 
 Release 1.3 is handed over. It is a respin of all layers with the function
 of release 1.2, which was a metal-only ECO of release 1.1 (new pilot words
