@@ -1,0 +1,94 @@
+{
+  "top": "ftnr",
+  "files": [
+    "build/eco/src/rtl/ftnr_clock_gate.sv",
+    "build/eco/src/rtl/ftnr_sync.sv",
+    "build/eco/src/rtl/ftnr_reset_sync.sv",
+    "build/eco/src/rtl/ftnr_sram_256x64.sv",
+    "build/eco/src/rtl/ftnr_sram_256x32.sv",
+    "build/eco/src/rtl/ftnr_input.sv",
+    "build/eco/src/rtl/ftnr_prefilter.sv",
+    "build/eco/src/rtl/ftnr_product.sv",
+    "build/eco/src/rtl/ftnr_window_ctrl.sv",
+    "build/eco/src/rtl/ftnr_branch_metric.sv",
+    "build/eco/src/rtl/ftnr_survivor_select.sv",
+    "build/eco/src/rtl/ftnr_forward.sv",
+    "build/eco/src/rtl/ftnr_backward.sv",
+    "build/eco/src/rtl/ftnr_combiner.sv",
+    "build/eco/src/rtl/ftnr_reorder.sv",
+    "build/eco/src/rtl/ftnr_config_load.sv",
+    "build/eco/src/rtl/ftnr_ahb_regs.sv",
+    "build/eco/src/rtl/ftnr.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "hclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "hrst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "ftnr_tb",
+    "files": [
+      "build/eco/src/tb/ftnr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=gaps",
+      "+test=short_frames",
+      "+test=core_reset,core_reset_apply",
+      "+test=fabric_reset,fabric_reset_apply",
+      "+test=both_resets,both_resets_apply",
+      "+test=apply_idle",
+      "+test=ahb,fabric_reset_snapshot",
+      "+test=dirty_reset,both_resets_snapshot",
+      "+test=handshake_resets,core_reset_snapshot",
+      "+test=boundary",
+      "+test=random"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/ftnr_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/ftnr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_msps",
+    "claimed": 400
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

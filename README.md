@@ -236,6 +236,17 @@ of its own corner, from constraints without the clock port's driving cell.
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, pictures, recorded sign-off figures |
 
+Release 1.2 was a metal-only ECO of release 1.1. Its scripts, patch and
+configuration stay in the tree: `eco/`, `flow/metal_eco.mk`,
+`flow/eco_*.tcl`, `flow/eco_*.py`, `flow/check_patch_*.py`,
+`flow/report_patch_nets.tcl`, `flow/report_pilot_paths.tcl`,
+`scripts/masks.mk`, `scripts/compare_masks.py`, `signoff/ftnr_eco.toml`, and
+their bad inputs in `tests/cases/` (`eco_release_1.1_*.patch`,
+`mask_list_bad.py`, `patch_drive_long_net.edits`). Release 1.3 is built from
+synthesis and needs none of them, so neither the build nor CI reads them.
+They run at commit e29988e, where `make releases` runs them to rebuild
+release 1.2.
+
 ## Tools
 
 The project needs the installed `signoff` command (its sign-off), Verilator
