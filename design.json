@@ -58,7 +58,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=gaps",
+      "+test=gaps,snapshot_clear_reset",
       "+test=short_frames",
       "+test=core_reset,core_reset_apply",
       "+test=fabric_reset,fabric_reset_apply",

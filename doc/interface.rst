@@ -93,7 +93,8 @@ Samples and LLRs
 
 A pair is accepted at a rising edge of ``clk`` where ``smp_valid`` is 1 and
 the core is out of reset. At most one pair may arrive every two cycles. A pair
-that arrives in the cycle after another accepted pair is an overrun. It is
+that arrives in the cycle after another pair is an overrun, whether that pair
+was kept or not, so three pairs in a row keep only the first. An overrun is
 dropped, with its frame start, and the overrun flag is set. ``smp_sof`` is
 read only with ``smp_valid``.
 

@@ -242,6 +242,23 @@ def main():
             expect(found != wanted, "%s: the reset check rejects the case with its last fabric reset left out"
                    % name)
 
+    # SNAPSHOT DROPPED BY A FABRIC RESET
+    case = gc.case_snapshot_clear_reset()
+    core_in, fab_in, _, fab_out, _, _, errors = case.build()
+    flags = []
+    for j, line in enumerate(fab_in[:-1]):
+        _, transfer, write, _, addr, _ = line
+        check, _, _, data, mask = fab_out[j + 1]
+        if transfer and not write and addr == fm.ADDR_STATUS and check:
+            flags.append(data >> 8 & 7 if mask >> 8 & 7 == 7 else None)
+    expect(not errors and flags == [0, 0, 3] * len(gc.DROPPED_SNAPSHOT_HITS),
+           "snapshot_clear_reset: OVERRUN and SAT_Y read 1 after each dropped snapshot with CLEAR %s" % flags)
+    rst_n, fab = read_case(case.name)
+    found = reset_positions(rst_n, fab, gc.COMMANDS["snapshot"], 4)
+    wanted = [("fabric", hit + 1, 0, 4) for hit in gc.DROPPED_SNAPSHOT_HITS]
+    expect(found == wanted, "snapshot_clear_reset: minimum-length fabric resets start %s hclk edges after the "
+           "SNAPSHOT address phase %s" % (" and ".join(str(offset) for _, offset, _, _ in wanted), found))
+
     # STORED METRIC FORMAT
     survivors = [(3, 100), (7, 300), (1, 5000), (9, 20000)]
     expect(fm.stored_set(survivors, 4) == ((3, 0), (7, 200), (1, 4095), (9, 4095)), "M = 4 stored metrics")

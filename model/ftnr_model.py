@@ -362,7 +362,7 @@ class Segment:
         self.eligible = []        # per slot: 0 none, 1 idle rule, 2 frame-start rule
         self.frames = []
         self.overruns = []
-        self.captures = []        # (edge, clear)
+        self.clears = []          # capture edges whose CLEAR took effect
 
 
 class Trace:
@@ -600,7 +600,7 @@ def cosim(core_in, fab_in, timing=NOMINAL, stop_hclk=None, debug=None, release=B
     def core_reset_state():
         st.update(prev_valid=0, pair=None, pilot=32, bank=0, last_valid=NEG, last_bank=[NEG, NEG],
                   ack=0, ack_at=None, load_done=0, conf=0, sack=0, visible=None, conf_at=None,
-                  req_low_seen=0, sreq_low_seen=0)
+                  req_low_seen=0, sreq_low_seen=0, clear_at=None)
 
     core_reset_state()
 
@@ -703,14 +703,18 @@ def cosim(core_in, fab_in, timing=NOMINAL, stop_hclk=None, debug=None, release=B
         sreq_seen = from_fabric(sreq_hist, i)
         if not sreq_seen:
             st["sreq_low_seen"] = 1
+        # CLEAR acts only when the request falls with the fabric running, that
+        # is, after the copy. A request dropped by a fabric reset clears nothing.
         if st["sack"]:
             if not sreq_seen:
                 st["sack"] = 0
+                if st["clear_at"] is not None and hrst_seen(i):
+                    seg.clears.append(st["clear_at"])
         elif sreq_seen and st["sreq_low_seen"] and hrst_seen(i):
             clear = from_fabric(sclr_hist, i)
-            seg.captures.append((i, clear))
             captures_all.append((i, len(trace.segments) - 1, clear))
             st["sack"] = 1
+            st["clear_at"] = i if clear else None
 
         ack_hist[i] = st["ack"]
         sack_hist[i] = st["sack"]
@@ -776,8 +780,8 @@ def status_values(trace, results, ref, shift, spread=CAPTURE_SPREAD):
     seg = trace.segments[seg_index]
     res = results[seg_index]
     clears = [seg.rel0 - 1]
-    for cap_edge, clear in seg.captures:
-        if cap_edge < edge and clear:
+    for cap_edge in seg.clears:
+        if cap_edge < edge:
             clears = [cap_edge + shift + d for d in range(-spread, spread + 1)]
     captures = [edge + shift + d for d in range(-spread, spread + 1)]
     flag_options = [0]

@@ -653,6 +653,65 @@ def case_handshake_resets(release=fm.BASE_RELEASE):
     return case
 
 
+# SNAPSHOT DROPPED BY A FABRIC RESET
+# Fabric reset start in hclk edges after the end of the SNAPSHOT data phase,
+# and overrun in clk edges before the SNAPSHOT address phase.
+DROPPED_SNAPSHOT_HITS = (1, 2)
+DROPPED_SNAPSHOT_LEAD = 20
+
+
+def saturating_samples(config, count=12):
+    """Full-scale pairs, oldest first, that line up with the signs of the initial taps."""
+    pairs = []
+    for age in range(count - 1, -1, -1):
+        pairs.append(tuple(127 if config[rail][age] >= 0 else -127 for rail in ("init_i", "init_q")))
+    return pairs
+
+
+def case_snapshot_clear_reset(release=fm.BASE_RELEASE):
+    case = Case("snapshot_clear_reset", 3400, 1313, release=release)
+    j = start(case)
+    config = make_config()
+    j = configure(case, j, config)
+    first = 4 * j + 41
+    stop = case.stream(first, first + 2 * 600, [200])
+
+    for hit in DROPPED_SNAPSHOT_HITS:
+
+        # flags read 0 after two clearing snapshots
+        for _ in range(2):
+            j = snapshot(case, j, 6)
+            j = case.settle(j, margin=2, limit=100)
+        j = case.read(j, fm.ADDR_STATUS)
+
+        # Clamp the prefilter output and overrun just before the next
+        # SNAPSHOT. Both come at least 16 hclk cycles after the read above,
+        # because an event near a capture leaves its flag unchecked.
+        command = case.quiet_edge(j + 16, before=80)
+        last = 4 * command - DROPPED_SNAPSHOT_LEAD - 1
+        last -= (last - first) % 2
+        burst = saturating_samples(config)
+        for index, samples in enumerate(burst):
+            case.pair(last - 2 * (len(burst) - 1 - index), samples=samples)
+        case.pair(last + 1)
+
+        # The fabric reset arrives before the fabric can see the acknowledge,
+        # so the snapshot is dropped and the flags must stay set.
+        case.write(command, fm.ADDR_CTRL, 6)
+        reset = command + 1 + hit
+        case.fabric_reset(reset)
+        j = case.read(reset + 4, fm.ADDR_STATUS)
+        j = case.settle(j, margin=2, limit=100)
+        j = snapshot(case, j, 6)
+        j = case.settle(j, margin=2, limit=100)
+        j = case.read(j, fm.ADDR_STATUS)
+
+    if 4 * j + 80 > stop:
+        raise RuntimeError("%s: the last snapshot comes after the pairs end" % case.name)
+    trim(case, stop + fm.LATENCY_EDGES + 40)
+    return case
+
+
 def case_boundary(release=fm.BASE_RELEASE):
     case = Case("boundary", 4500, 1111, noise=9.0, release=release)
     j = start(case)
@@ -949,6 +1008,7 @@ CASE_BUILDERS = {
     "ahb": case_ahb,
     "dirty_reset": case_dirty_reset,
     "handshake_resets": case_handshake_resets,
+    "snapshot_clear_reset": case_snapshot_clear_reset,
     "boundary": case_boundary,
     "random": case_random,
 }
@@ -1040,6 +1100,21 @@ def write_readme():
     text += textwrap.fill(before, 79) + "\n\n"
     text += "".join(textwrap.fill(item, 79, initial_indent="- ", subsequent_indent="  ") + "\n" for item in items)
     text += "\n" + textwrap.fill(closing, 79) + "\n"
+    ordinals = ("first", "second", "third", "fourth")
+    hits = [ordinals[hit - 1] for hit in DROPPED_SNAPSHOT_HITS]
+    dropped = (
+        "``snapshot_clear_reset`` sends a pair every two cycles throughout and plays two rounds. Each round "
+        "takes two snapshots with CLEAR and reads the flags at 0. It then sends %d full-scale pairs, which "
+        "clamp the prefilter output on both rails, and an overrun, and writes SNAPSHOT with CLEAR about %d clk "
+        "cycles after the overrun. A fabric reset of minimum length follows. ``hrst_n`` is sampled low from "
+        "the %s hclk edge after the end of the data phase of that write in the first round, and from the %s "
+        "in the other, before the fabric can have seen the acknowledge. The snapshot is then dropped and the "
+        "flags must not clear. STATUS is read in the first hclk cycle after the reset, where it holds its "
+        "reset values, and again after one more snapshot with CLEAR, where OVERRUN and SAT_Y must read 1. The "
+        "case is played after ``gaps`` in the same run."
+        % (len(saturating_samples(make_config())), DROPPED_SNAPSHOT_LEAD, hits[0], hits[1]))
+    text += "\nSnapshot dropped by a fabric reset\n----------------------------------\n\n"
+    text += textwrap.fill(dropped, 79) + "\n"
     words = fm.RELEASES[BASE_RELEASE].pilot_words
     release = (
         "The cases are those of release %s, the function of the sources. Its pilot words are those of release "
