@@ -309,7 +309,10 @@ slot.
 Snapshot. SNAPSHOT copies the core's frame counter, sticky flags and adapted
 taps into STATUS, ``TAP_I`` and ``TAP_Q`` through a second handshake. With
 CLEAR, the core clears its sticky flags after the copy, so each flag is seen
-once. Until SNAPSHOT_PENDING falls, reads return the previous snapshot or the
+once. A fabric reset that comes before STATUS can return SNAPSHOT_PENDING at
+0 clears no flag, and the next snapshot reports the flags. One in the five
+``hclk`` cycles after that may leave them set as well, and the next
+snapshot then reports them a second time. Until SNAPSHOT_PENDING falls, reads return the previous snapshot or the
 new one, register by register; once it is 0 all of them are from one instant.
 SNAPSHOT_PENDING falls within 40 core cycles of the end of the SNAPSHOT data
 phase, or of the first edge of a core reset that meets it.
@@ -334,7 +337,9 @@ Resets
        The first LLRs come out at the fixed latency after the first pairs.
        A SNAPSHOT whose data phase ended 16 core cycles or more before the
        first edge of the reset completes, with values from before the reset.
-       One nearer to it completes in the same way or is dropped. When the
+       One nearer to it completes in the same way or is dropped. A
+       SNAPSHOT that is dropped, or ignored during the reset, leaves STATUS,
+       ``TAP_I`` and ``TAP_Q`` at the previous snapshot. When the
        core leaves reset and MODIFIED is 0, the fabric applies its registers
        again on its own (a pending APPLY included), and APPLY_PENDING shows
        it. When MODIFIED is 1, nothing is loaded, CORE_CONFIGURED stays 0 and the
@@ -353,8 +358,9 @@ Resets
        starts between the ``hclk`` edge before the first edge of the reset
        and four core cycles after that edge may or may not take a pending
        apply. A later one does not. A pending apply or snapshot is dropped,
-       and a dropped snapshot clears no flag. A transfer whose data phase
-       ends at the first edge of the reset has no effect.
+       and the reset discards a snapshot that software has not read. A
+       transfer whose data phase ends at the first edge of the reset has no
+       effect.
    * - both
      - Both of the above. The core runs with a zero configuration until
        software writes and applies one.

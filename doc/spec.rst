@@ -606,14 +606,19 @@ the request. The core drops the acknowledge when it sees the request fall. A
 core reset seen by the fabric drops ``snap_req``, and so does the first edge
 of a fabric reset.
 
-With CLEAR, the core clears the flags only once the fabric has copied the
-words. It takes the request falling while it sees the fabric running as the
-copy, if it still sees the fabric running two cycles later. The wait is
-needed because ``hrst_n`` can reach the core's synchronizer one cycle after
-the request that the reset drops. The cleared flags keep every event after
-the capture edge, so every event is reported once. A request that falls at a
-fabric reset clears nothing, and the flags are reported by the next
-snapshot. The capture registers are
+With CLEAR, the core clears the flags only once the fabric can have shown
+the copied words. The core takes the request falling while it sees the
+fabric running as the copy, and clears the flags 24 cycles later, or at the
+next capture if that comes first, provided it sees the fabric running
+throughout. The cleared flags keep every event after the capture edge, and
+a capture in the clearing cycle takes them so. The port and crossing
+bounds bring ``hrst_n`` to the core's synchronizer at least one ``clk``
+period before the request that its first edge drops, so a fabric reset
+never passes for a copy. The wait covers the return of the acknowledge:
+a fabric reset sampled up to the end of the address phase of the first
+STATUS read that can return SNAPSHOT_PENDING at 0 is seen by the core at
+least four cycles before the clear, and the flags stay set. They are then
+reported by the next snapshot. The capture registers are
 not reset by ``rst_n``, so a snapshot whose acknowledge was already sent
 completes with consistent data even across a core reset.
 

@@ -190,10 +190,11 @@ module ftnr_config_load (
   logic [2:0]  flag_events;
   logic        snap_capture;
   logic        clear_wanted;              // CLEAR of the last capture, not yet applied
+  logic        copied;                    // its request fell with the fabric running
+  logic [4:0]  copy_wait;                 // cycles since the request fell
   logic [2:0]  kept_events;               // flag events since the capture
-  logic        copy_seen;
-  logic [1:0]  copy_confirm;
   logic        clear_now;
+  logic [2:0]  flags_seen;                // flags as a capture in this cycle takes them
 
   assign frame_count_next = frame_count + 16'(frame_event);
   assign flag_events      = {sat_tap_event, sat_y_event, overrun_event};
@@ -210,19 +211,11 @@ module ftnr_config_load (
     frame_count <= rst_n ? frame_count_next : 16'd0;
   end
 
-  // CLEAR takes effect only once the fabric has copied the snapshot, which the
-  // core sees as the request falling while the fabric is out of reset. A fabric
-  // reset also drops the request, and hrst_n can reach fabric_running up to a
-  // cycle after snap_req reaches snap_req_sync, so the fabric must still be
-  // seen running for two more cycles. The flags then keep every event after
-  // the capture edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flags <= '0;
-    end else if (clear_now) begin
-      flags <= kept_events | flag_events;
     end else begin
-      flags <= flags_next;
+      flags <= flags_seen;
     end
   end
 
@@ -239,9 +232,15 @@ module ftnr_config_load (
   end
 
   // CLEAR AFTER THE COPY
-
-  assign copy_seen = snap_ack && !snap_req_sync && fabric_running;
-  assign clear_now = copy_confirm[1] && fabric_running;
+  // A fabric reset that comes before software can read SNAPSHOT_PENDING at 0
+  // discards the copy, so CLEAR waits until the fabric can have shown it: 24
+  // cycles after the request falls, or the next capture, whichever is first,
+  // with the fabric seen running throughout. A reset sampled at the end of the
+  // first STATUS read that can show SNAPSHOT_PENDING at 0 reaches
+  // fabric_running at least four cycles before that. The cleared flags keep
+  // every event after the capture edge.
+  assign clear_now  = copied && fabric_running && (copy_wait == 5'd24 || snap_capture);
+  assign flags_seen = clear_now ? (kept_events | flag_events) : flags_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !fabric_running) begin
@@ -254,10 +253,18 @@ module ftnr_config_load (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !fabric_running) begin
-      copy_confirm <= '0;
+    if (!rst_n || !fabric_running || snap_capture || clear_now) begin
+      copied <= 1'b0;
+    end else if (clear_wanted && snap_ack && !snap_req_sync) begin
+      copied <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !copied) begin
+      copy_wait <= '0;
     end else begin
-      copy_confirm <= {copy_confirm[0], copy_seen && clear_wanted};
+      copy_wait <= copy_wait + 5'd1;
     end
   end
 
@@ -280,7 +287,7 @@ module ftnr_config_load (
   );
 
   always_ff @(posedge snapshot_gclk) begin
-    snap_data <= {tap_q, tap_i, flags_next, frame_count_next};
+    snap_data <= {tap_q, tap_i, flags_seen, frame_count_next};
   end
 
   // ASSERTIONS
@@ -301,6 +308,6 @@ module ftnr_config_load (
     !(snap_ack && $past(snap_ack)) || snap_data == $past(snap_data));
 
   assert property (@(posedge clk) disable iff (!ftnr.rst_n || !rst_n)
-    !(snap_capture && clear_wanted));
+    !(snap_capture && clear_wanted && !copied));
 
 endmodule
