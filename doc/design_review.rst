@@ -16,7 +16,10 @@ was reviewed again (rows G1 to G8). Moving the pilot lookup ahead of
 the same way (rows H1 to H6). Release 1.3, a base-layer respin with the
 release 1.2 function in the sources, revision cells, a new clock tree and a
 rebuild of releases 1.1 and 1.2 from their own commit, was reviewed the same
-way (rows J1 to J12).
+way (rows J1 to J12). The clearing of the sticky flags after a snapshot
+with CLEAR was changed in release 1.3, so that a fabric reset no longer
+loses them, and the changed handshake was reviewed the same way (rows K1 to
+K3).
 
 .. list-table::
    :header-rows: 1
@@ -569,3 +572,31 @@ way (rows J1 to J12).
        run of a730661, so only the reduced capacity over the groups stays,
        and the check reports the pins that it leaves short of free tracks.
      - ``make check-spare-tracks``
+   * - K1
+     - With the flags cleared two cycles after the core sees the request
+       fall, a fabric reset whose first edge is 2 or 3 ``hclk`` edges after
+       the fabric's copy resets the copy before software can read
+       SNAPSHOT_PENDING at 0, and the overrun and SAT_Y flags are lost.
+     - serious
+     - The core clears the flags 24 cycles after it sees the request fall,
+       or at the next capture, with the fabric seen running throughout. A
+       reset sampled up to the end of the first STATUS read that can return
+       SNAPSHOT_PENDING at 0 reaches the core at least four cycles before
+       that and clears nothing.
+     - ``test=gaps,snapshot_clear_reset``
+   * - K2
+     - The specification gave the order in which ``hrst_n`` and the dropped
+       request reach the core's synchronizers the wrong way round.
+     - minor
+     - The port and crossing bounds bring ``hrst_n`` to the synchronizer at
+       least one ``clk`` period before the request, and the specification
+       says so.
+     - sign-off of release 1.3 (timing of the crossing bounds)
+   * - K3
+     - A SNAPSHOT dropped by a core reset, or ignored during one, leaves the
+       previous snapshot in STATUS, so software that counts flags after
+       SNAPSHOT_PENDING falls counts them twice.
+     - minor
+     - Not changed in the design. The interface states what a dropped or
+       ignored SNAPSHOT leaves in the registers.
+     - ``test=core_reset,core_reset_snapshot``

@@ -67,11 +67,15 @@ def read_case(name, top=gc.CASES_DIR):
     return rst_n, fab
 
 
-def reset_positions(rst_n, fab, command, window):
-    """Reset starts after each CTRL write of command, as (kind, hclk edges after the write, clk phase, length)."""
+def command_edges(fab, command):
+    """Address phases of the CTRL writes that set a bit of command."""
+    return [j for j, word in enumerate(fab) if word >> 50 & 7 == 7 and word >> 32 & 0xFFF == fm.ADDR_CTRL
+            and word & command]
+
+
+def reset_positions(rst_n, fab, edges, window):
+    """Reset starts after each of the hclk edges, as (kind, hclk edges after it, clk phase, length)."""
     hrst_n = [word >> 52 & 1 for word in fab]
-    commands = [j for j, word in enumerate(fab) if word >> 50 & 7 == 7 and word >> 32 & 0xFFF == fm.ADDR_CTRL
-                and word & command]
     starts = []
     for j in range(1, len(hrst_n)):
         if hrst_n[j - 1] and not hrst_n[j]:
@@ -82,7 +86,7 @@ def reset_positions(rst_n, fab, command, window):
             length = next(x for x in range(i, len(rst_n) + 1) if x == len(rst_n) or rst_n[x]) - i
             starts.append(("core", (i - 4) >> 2, (i - 4) & 3, length))
     found = []
-    for edge in commands:
+    for edge in edges:
         for kind, j, phase, length in starts:
             if 0 < j - edge <= window:
                 found.append((kind, j - edge, phase, length))
@@ -231,18 +235,18 @@ def main():
         wanted = sorted((reset, offset, offset - 1 & 3 if reset == "core" else 0, 16 if reset == "core" else 4)
                         for reset in kinds for offset in range(1, window + 1))
         rst_n, fab = read_case(name)
-        found = reset_positions(rst_n, fab, gc.COMMANDS[handshake], window)
+        found = reset_positions(rst_n, fab, command_edges(fab, gc.COMMANDS[handshake]), window)
         expect(found == wanted, "%s: one minimum-length reset in each of the %d hclk cycles of the %s handshake"
                % (name, window, handshake))
         if name == "both_resets_snapshot":
             rst_n, fab = read_case(name)
             start = next(j for j in range(len(fab) - 1, 0, -1) if fab[j - 1] >> 52 & 1 and not fab[j] >> 52 & 1)
             fab[start] |= 1 << 52
-            found = reset_positions(rst_n, fab, gc.COMMANDS[handshake], window)
+            found = reset_positions(rst_n, fab, command_edges(fab, gc.COMMANDS[handshake]), window)
             expect(found != wanted, "%s: the reset check rejects the case with its last fabric reset left out"
                    % name)
 
-    # SNAPSHOT DROPPED BY A FABRIC RESET
+    # SNAPSHOT WITH CLEAR AND A FABRIC RESET
     case = gc.case_snapshot_clear_reset()
     core_in, fab_in, _, fab_out, _, _, errors = case.build()
     flags = []
@@ -251,13 +255,24 @@ def main():
         check, _, _, data, mask = fab_out[j + 1]
         if transfer and not write and addr == fm.ADDR_STATUS and check:
             flags.append(data >> 8 & 7 if mask >> 8 & 7 == 7 else None)
-    expect(not errors and flags == [0, 0, 3] * len(gc.DROPPED_SNAPSHOT_HITS),
-           "snapshot_clear_reset: OVERRUN and SAT_Y read 1 after each dropped snapshot with CLEAR %s" % flags)
+    dropped = 3 * len(gc.DROPPED_SNAPSHOT_HITS)
+    expect(not errors and flags[:dropped] == [0, 0, 3] * len(gc.DROPPED_SNAPSHOT_HITS),
+           "snapshot_clear_reset: OVERRUN and SAT_Y read 1 after each dropped snapshot with CLEAR %s"
+           % flags[:dropped])
+    expect(not errors and flags[dropped:] == [0, 3] * len(gc.COPIED_SNAPSHOT_HITS),
+           "snapshot_clear_reset: OVERRUN and SAT_Y read 1 after each copy discarded by a fabric reset %s"
+           % flags[dropped:])
     rst_n, fab = read_case(case.name)
-    found = reset_positions(rst_n, fab, gc.COMMANDS["snapshot"], 4)
+    found = reset_positions(rst_n, fab, command_edges(fab, gc.COMMANDS["snapshot"]), 4)
     wanted = [("fabric", hit + 1, 0, 4) for hit in gc.DROPPED_SNAPSHOT_HITS]
     expect(found == wanted, "snapshot_clear_reset: minimum-length fabric resets start %s hclk edges after the "
            "SNAPSHOT address phase %s" % (" and ".join(str(offset) for _, offset, _, _ in wanted), found))
+    copies = fm.cosim(core_in, fab_in).copies
+    found = reset_positions(rst_n, fab, copies, 4)
+    wanted = [("fabric", hit, 0, 4) for hit in gc.COPIED_SNAPSHOT_HITS]
+    expect(found == wanted, "snapshot_clear_reset: minimum-length fabric resets start %s hclk edges after the "
+           "fabric's copy in the nominal timing %s"
+           % (", ".join(str(offset) for _, offset, _, _ in wanted[:-1]) + " and %d" % wanted[-1][1], found))
 
     # STORED METRIC FORMAT
     survivors = [(3, 100), (7, 300), (1, 5000), (9, 20000)]

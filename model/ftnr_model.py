@@ -21,6 +21,7 @@ WINDOW = 256
 NEG = -(10 ** 9)
 RELEASE_TO_REQUEST = 8
 IDLE_SLOTS = 1024
+CLEAR_WAIT = 24
 
 # Register map
 ADDR_CTRL = 0x000
@@ -372,6 +373,7 @@ class Trace:
         self.first_fabric_reset = None
         self.fabric_out = []      # per hclk edge: (hreadyout, hresp, read) where read is None or tuple
         self.pending = []         # per hclk edge: (APPLY_PENDING, SNAPSHOT_PENDING) after the edge
+        self.copies = []          # hclk edges at which the fabric copies a snapshot
         self.errors = []
 
 
@@ -520,6 +522,7 @@ def cosim(core_in, fab_in, timing=NOMINAL, stop_hclk=None, debug=None, release=B
         new_sclr = fab["sclr"]
         if sreq and sack_s:
             fab["snap"] = snapshot_ref(j)
+            trace.copies.append(j)
             new_sreq = 0
         elif not run_s:
             new_sreq = 0
@@ -600,7 +603,7 @@ def cosim(core_in, fab_in, timing=NOMINAL, stop_hclk=None, debug=None, release=B
     def core_reset_state():
         st.update(prev_valid=0, pair=None, pilot=32, bank=0, last_valid=NEG, last_bank=[NEG, NEG],
                   ack=0, ack_at=None, load_done=0, conf=0, sack=0, visible=None, conf_at=None,
-                  req_low_seen=0, sreq_low_seen=0, clear_at=None)
+                  req_low_seen=0, sreq_low_seen=0, clear_at=None, copy=None)
 
     core_reset_state()
 
@@ -703,14 +706,28 @@ def cosim(core_in, fab_in, timing=NOMINAL, stop_hclk=None, debug=None, release=B
         sreq_seen = from_fabric(sreq_hist, i)
         if not sreq_seen:
             st["sreq_low_seen"] = 1
-        # CLEAR acts only when the request falls with the fabric running, that
-        # is, after the copy. A request dropped by a fabric reset clears nothing.
+
+        # CLEAR after the copy
+        # The request falling with the fabric running counts as the copy. The
+        # clear then waits CLEAR_WAIT cycles, or for the next capture, and is
+        # dropped if the fabric is seen in reset at any edge up to it, because
+        # that reset can discard the copy before software has read it.
+        copy = st["copy"]
+        if copy is not None:
+            if not hrst_seen(i):
+                st["copy"] = None
+            elif i == copy[1] + CLEAR_WAIT + 1:
+                seg.clears.append(copy[0])
+                st["copy"] = None
         if st["sack"]:
             if not sreq_seen:
                 st["sack"] = 0
                 if st["clear_at"] is not None and hrst_seen(i):
-                    seg.clears.append(st["clear_at"])
+                    st["copy"] = (st["clear_at"], i)
         elif sreq_seen and st["sreq_low_seen"] and hrst_seen(i):
+            if st["copy"] is not None:
+                seg.clears.append(st["copy"][0])
+                st["copy"] = None
             clear = from_fabric(sclr_hist, i)
             captures_all.append((i, len(trace.segments) - 1, clear))
             st["sack"] = 1

@@ -653,11 +653,14 @@ def case_handshake_resets(release=fm.BASE_RELEASE):
     return case
 
 
-# SNAPSHOT DROPPED BY A FABRIC RESET
+# SNAPSHOT WITH CLEAR AND A FABRIC RESET
 # Fabric reset start in hclk edges after the end of the SNAPSHOT data phase,
-# and overrun in clk edges before the SNAPSHOT address phase.
+# where the snapshot is dropped, and after the fabric's copy, where the copy
+# is lost. Overrun in clk edges before the SNAPSHOT address phase.
 DROPPED_SNAPSHOT_HITS = (1, 2)
+COPIED_SNAPSHOT_HITS = (1, 2, 3)
 DROPPED_SNAPSHOT_LEAD = 20
+SNAPSHOT_RESET_PAIRS = 840
 
 
 def saturating_samples(config, count=12):
@@ -668,21 +671,30 @@ def saturating_samples(config, count=12):
     return pairs
 
 
+def copy_edge(case, command, span=40):
+    """Hclk edge at which the fabric copies the snapshot of the CTRL write at command, in the nominal timing."""
+    core, fab = case.stimulus()
+    trace = fm.cosim(core, fab, stop_hclk=command + span)
+    return next(j for j in trace.copies if j > command)
+
+
 def case_snapshot_clear_reset(release=fm.BASE_RELEASE):
-    case = Case("snapshot_clear_reset", 3400, 1313, release=release)
+    case = Case("snapshot_clear_reset", 5000, 1313, release=release)
     j = start(case)
     config = make_config()
     j = configure(case, j, config)
     first = 4 * j + 41
-    stop = case.stream(first, first + 2 * 600, [200])
+    stop = case.stream(first, first + 2 * SNAPSHOT_RESET_PAIRS, [200])
+    rounds = [("dropped", hit) for hit in DROPPED_SNAPSHOT_HITS] + [("copied", hit) for hit in COPIED_SNAPSHOT_HITS]
 
-    for hit in DROPPED_SNAPSHOT_HITS:
+    for kind, hit in rounds:
 
         # flags read 0 after two clearing snapshots
-        for _ in range(2):
-            j = snapshot(case, j, 6)
-            j = case.settle(j, margin=2, limit=100)
-        j = case.read(j, fm.ADDR_STATUS)
+        if kind == "dropped":
+            for _ in range(2):
+                j = snapshot(case, j, 6)
+                j = case.settle(j, margin=2, limit=100)
+            j = case.read(j, fm.ADDR_STATUS)
 
         # Clamp the prefilter output and overrun just before the next
         # SNAPSHOT. Both come at least 16 hclk cycles after the read above,
@@ -695,10 +707,14 @@ def case_snapshot_clear_reset(release=fm.BASE_RELEASE):
             case.pair(last - 2 * (len(burst) - 1 - index), samples=samples)
         case.pair(last + 1)
 
-        # The fabric reset arrives before the fabric can see the acknowledge,
-        # so the snapshot is dropped and the flags must stay set.
+        # A reset before the fabric sees the acknowledge drops the snapshot,
+        # and one just after the copy discards it before software can read
+        # it. The flags must stay set in both.
         case.write(command, fm.ADDR_CTRL, 6)
-        reset = command + 1 + hit
+        if kind == "dropped":
+            reset = command + 1 + hit
+        else:
+            reset = copy_edge(case, command) + hit
         case.fabric_reset(reset)
         j = case.read(reset + 4, fm.ADDR_STATUS)
         j = case.settle(j, margin=2, limit=100)
@@ -1056,6 +1072,14 @@ def handshake_lengths(handshake):
     return len(window), len(nominal) + 1
 
 
+def copy_offset():
+    """Hclk edges from the address phase of a SNAPSHOT write to the fabric's copy, in the nominal timing."""
+    case = Case("probe", 2000, 1)
+    j = configure(case, start(case), make_config()) + 4
+    case.write(j, fm.ADDR_CTRL, 6)
+    return copy_edge(case, j) - j
+
+
 def write_readme():
     apply_edges, apply_nominal = handshake_lengths("apply")
     snapshot_edges, snapshot_nominal = handshake_lengths("snapshot")
@@ -1102,19 +1126,31 @@ def write_readme():
     text += "\n" + textwrap.fill(closing, 79) + "\n"
     ordinals = ("first", "second", "third", "fourth")
     hits = [ordinals[hit - 1] for hit in DROPPED_SNAPSHOT_HITS]
+    offsets = ["C+%d" % hit for hit in COPIED_SNAPSHOT_HITS]
+    counts = ("no", "one", "two", "three", "four", "five", "six")
+    rounds = (
+        "``snapshot_clear_reset`` sends a pair every two cycles throughout and plays %s rounds. In each round it "
+        "sends %d full-scale pairs, which clamp the prefilter output on both rails, and an overrun, and writes "
+        "SNAPSHOT with CLEAR about %d clk cycles after the overrun. A fabric reset of minimum length follows. "
+        "STATUS is read in the first hclk cycle after the reset, where it holds its reset values, and again "
+        "after one more snapshot with CLEAR, where OVERRUN and SAT_Y must read 1. The case is played after "
+        "``gaps`` in the same run."
+        % (counts[len(DROPPED_SNAPSHOT_HITS) + len(COPIED_SNAPSHOT_HITS)], len(saturating_samples(make_config())),
+           DROPPED_SNAPSHOT_LEAD))
     dropped = (
-        "``snapshot_clear_reset`` sends a pair every two cycles throughout and plays two rounds. Each round "
-        "takes two snapshots with CLEAR and reads the flags at 0. It then sends %d full-scale pairs, which "
-        "clamp the prefilter output on both rails, and an overrun, and writes SNAPSHOT with CLEAR about %d clk "
-        "cycles after the overrun. A fabric reset of minimum length follows. ``hrst_n`` is sampled low from "
-        "the %s hclk edge after the end of the data phase of that write in the first round, and from the %s "
-        "in the other, before the fabric can have seen the acknowledge. The snapshot is then dropped and the "
-        "flags must not clear. STATUS is read in the first hclk cycle after the reset, where it holds its "
-        "reset values, and again after one more snapshot with CLEAR, where OVERRUN and SAT_Y must read 1. The "
-        "case is played after ``gaps`` in the same run."
-        % (len(saturating_samples(make_config())), DROPPED_SNAPSHOT_LEAD, hits[0], hits[1]))
-    text += "\nSnapshot dropped by a fabric reset\n----------------------------------\n\n"
-    text += textwrap.fill(dropped, 79) + "\n"
+        "In the first %s rounds ``hrst_n`` is sampled low from the %s hclk edge after the end of the data "
+        "phase of the SNAPSHOT write, before the fabric can have seen the acknowledge, so the snapshot is "
+        "dropped. Each of these rounds begins with two snapshots with CLEAR and a read of the flags at 0."
+        % (counts[len(DROPPED_SNAPSHOT_HITS)], " and ".join(hits)))
+    copied = (
+        "In the other %s rounds the fabric copies the snapshot and drops the request at hclk edge C, %d edges "
+        "after the address phase of the SNAPSHOT write in the nominal timing of the model. ``hrst_n`` is "
+        "sampled low from %s and %s in turn. The reset discards the copy before STATUS can return "
+        "SNAPSHOT_PENDING at 0, so the flags must not clear."
+        % (counts[len(COPIED_SNAPSHOT_HITS)], copy_offset(), ", ".join(offsets[:-1]), offsets[-1]))
+    text += "\nFabric reset after a snapshot with CLEAR\n----------------------------------------\n\n"
+    text += textwrap.fill(rounds, 79) + "\n\n" + textwrap.fill(dropped, 79) + "\n\n"
+    text += textwrap.fill(copied, 79, break_on_hyphens=False) + "\n"
     words = fm.RELEASES[BASE_RELEASE].pilot_words
     release = (
         "The cases are those of release %s, the function of the sources. Its pilot words are those of release "
