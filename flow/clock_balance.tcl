@@ -3,7 +3,7 @@ set dbu [$block getDbUnitsPerMicron]
 set clock_buffer [[ord::get_db] findMaster $::env(FTNR_CLOCK_BUFFER)]
 set delay_buffer $::env(FTNR_DELAY_BUFFER)
 set leaf_radius [expr {round($::env(FTNR_LEAF_RADIUS) * $dbu)}]
-set balance_window $::env(FTNR_BALANCE_WINDOW)
+set balance_window [dict create clk $::env(FTNR_BALANCE_WINDOW) hclk $::env(FTNR_HCLK_BALANCE_WINDOW)]
 
 proc inst_centre {inst} {
     set box [$inst getBBox]
@@ -232,8 +232,45 @@ proc tree_buffers {} {
     return $buffers
 }
 
-set_propagated_clock [all_clocks]
+# A net is cut at the median of the longer side of its loads' box. The far
+# half goes to a copy of the driver at their centre, fed from the driver's
+# own inputs, so that no branch gains a level.
 set split 0
+proc split_loads {driver loads} {
+    global split
+    set xs [lmap iterm $loads { lindex [inst_centre [$iterm getInst]] 0 }]
+    set ys [lmap iterm $loads { lindex [inst_centre [$iterm getInst]] 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set order [lsort -integer -indices [expr {$axis == 0 ? $xs : $ys}]]
+    set half [expr {[llength $loads] / 2}]
+    set near_low [expr {[lindex [inst_centre $driver] $axis] <= [lindex [expr {$axis == 0 ? $xs : $ys}] [lindex $order $half]]}]
+    set far_indices [expr {$near_low ? [lrange $order $half end] : [lrange $order 0 [expr {$half - 1}]]}]
+    set x 0
+    set y 0
+    foreach index $far_indices {
+        incr x [lindex $xs $index]
+        incr y [lindex $ys $index]
+    }
+    incr split
+    set copy [odb::dbInst_create [ord::get_db_block] [$driver getMaster] [$driver getName]_split_$split]
+    $copy setLocation [expr {$x / [llength $far_indices]}] [expr {$y / [llength $far_indices]}]
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create [ord::get_db_block] [$driver getName]_split_${split}_net]
+    $copy_net setSigType CLOCK
+    foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} { [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet] }
+    }
+    [output_iterm $copy] connect $copy_net
+    foreach index $far_indices {
+        set iterm [lindex $loads $index]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    return $copy
+}
+
+set_propagated_clock [all_clocks]
 for {set round 1} {$round <= 6} {incr round} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
@@ -259,42 +296,64 @@ for {set round 1} {$round <= 6} {incr round} {
         }
         if {$slowest <= $slew_target || [llength $loads] < 2} continue
 
-        # The loads are cut at the median of the longer side of their box.
-        set xs [lmap iterm $loads { lindex [inst_centre [$iterm getInst]] 0 }]
-        set ys [lmap iterm $loads { lindex [inst_centre [$iterm getInst]] 1 }]
-        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-        set order [lsort -integer -indices [expr {$axis == 0 ? $xs : $ys}]]
-        set half [expr {[llength $loads] / 2}]
-        set near_low [expr {[lindex [inst_centre $driver] $axis] <= [lindex [expr {$axis == 0 ? $xs : $ys}] [lindex $order $half]]}]
-        set far_indices [expr {$near_low ? [lrange $order $half end] : [lrange $order 0 [expr {$half - 1}]]}]
-        set x 0
-        set y 0
-        foreach index $far_indices {
-            incr x [lindex $xs $index]
-            incr y [lindex $ys $index]
-        }
-        incr split
+        split_loads $driver $loads
         incr round_split
-        set copy [odb::dbInst_create [ord::get_db_block] [$driver getMaster] [$driver getName]_split_$split]
-        $copy setLocation [expr {$x / [llength $far_indices]}] [expr {$y / [llength $far_indices]}]
-        $copy setPlacementStatus PLACED
-        set copy_net [odb::dbNet_create [ord::get_db_block] [$driver getName]_split_${split}_net]
-        $copy_net setSigType CLOCK
-        foreach input [$driver getITerms] {
-            if {[$input isInputSignal]} { [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet] }
-        }
-        [output_iterm $copy] connect $copy_net
-        foreach index $far_indices {
-            set iterm [lindex $loads $index]
-            $iterm disconnect
-            $iterm connect $copy_net
-        }
     }
     puts [format "clock slew round %d: worst sink %.1f ps at TT on %s, %d leaves split" $round $worst_slew $worst_net $round_split]
     if {$round_split == 0} break
 }
 puts "clock slew: $split leaves split against $slew_target ps at TT"
+
+# TAPS OVER THEIR LIMIT
+# The leaf copies above hang on the tap nets, which then carry up to twice
+# the tap limit (24 gates on one tap, 74.5 ps at TT). A tap over the limit
+# is cut the same way, its copy fed from the same column buffer and given
+# the taps' spacing rule. Every tap then moves to the centre of its loads,
+# and a column that drives more taps than its limit takes the root's
+# master.
+proc input_loads {inst} {
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+
+set tap_limit $::env(FTNR_TAP_SINKS)
+set tap_splits 0
+set taps {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_tap_* [$inst getName]]} { lappend taps $inst }
+}
+while {[llength $taps]} {
+    set tap [lindex $taps 0]
+    set taps [lrange $taps 1 end]
+    set loads [input_loads $tap]
+    if {[llength $loads] <= $tap_limit} continue
+    set copy [split_loads $tap $loads]
+    assign_ndr -ndr clock_tap -net [[[$copy findITerm Y] getNet] getName]
+    incr tap_splits
+    lappend taps $tap $copy
+}
+set columns_upsized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match clkbuf_tap_* $name]} {
+        set x 0
+        set y 0
+        set loads [input_loads $inst]
+        foreach iterm $loads {
+            lassign [inst_centre [$iterm getInst]] load_x load_y
+            incr x $load_x
+            incr y $load_y
+        }
+        $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+    } elseif {[string match clkbuf_column_* $name] && [llength [input_loads $inst]] > $::env(FTNR_COLUMN_TAPS)} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex [split $::env(FTNR_TRUNK_BUFFERS) ,] 0]]
+        incr columns_upsized
+    }
+}
+puts "clock taps: $tap_splits taps split against $tap_limit sinks, $columns_upsized columns upsized"
 
 # LATE ARRIVALS AT SS
 # The latest rise at each sink and the clock that it comes from
@@ -321,9 +380,11 @@ proc late_arrivals {sinks} {
 
 # LEAF BALANCE
 # The tree builder balances the gated branches against the free ones only
-# coarsely. A leaf whose earliest sink lies more than the window below the
-# latest sink of its clock gets a delay buffer in front of its driver, one
-# round at a time, while the shortfall is more than half a buffer's delay.
+# coarsely. A leaf whose earliest sink lies more than its clock's window
+# below the latest sink of that clock gets a delay buffer in front of its
+# driver, one round at a time, while the shortfall is more than half a
+# buffer's delay. hclk has the smaller window, because routing added 13 ps
+# to its estimated spread and its limit is 31.2 ps.
 set_propagated_clock [all_clocks]
 set sinks [clock_sinks]
 set buffer_delay $::env(FTNR_DELAY_BUFFER_PS)
@@ -345,7 +406,7 @@ for {set round 1} {$round <= 8} {incr round} {
             lassign [dict get $arrivals [pin_name $iterm]] clock arrival
             if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
         }
-        set shortfall [expr {[dict get $latest $clock] - $balance_window - $earliest}]
+        set shortfall [expr {[dict get $latest $clock] - [dict get $balance_window $clock] - $earliest}]
         if {$shortfall <= $buffer_delay / 2} continue
         set driver [$block findInst $name]
         if {![sinks_only [output_iterm $driver]]} {
@@ -361,7 +422,8 @@ for {set round 1} {$round <= 8} {incr round} {
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name clock_delay_$inserted -net_name clock_delay_net_$inserted
     }
-    puts [format "clock balance round %d: latest %.1f ps on clk, %d delay buffers" $round [dict get $latest clk] $round_inserted]
+    puts [format "clock balance round %d: latest %.1f ps on clk, %.1f ps on hclk, %d delay buffers" $round \
+        [dict get $latest clk] [dict get $latest hclk] $round_inserted]
     if {$round == 1} {
         # the five latest sinks
         set order [lsort -real -decreasing -stride 2 -index {1 1} $arrivals]

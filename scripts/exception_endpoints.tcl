@@ -21,7 +21,7 @@ set classes {
         "Target taps and step size of the LMS, taken only at a load."
     load crossing {^u_product/target_next\[[0-9]+\]\$[^/]*/D$}
         "Target taps of the product stage, taken only at a load."
-    load crossing {^u_config_load/clear_held\$[^/]*/D$}
+    load crossing {^u_config_load/clear_wanted\$[^/]*/D$}
         "Snapshot clear bit, taken with the synchronized snapshot request."
     snapshot crossing {^u_ahb_regs/snapshot\[[0-9]+\]\$[^/]*/D$}
         "Fabric copy of the captured status, taken only once the acknowledge is seen."
