@@ -1118,9 +1118,16 @@ nets of ``BUFx12`` reached 178 ps of slew at TT. The plan for release 1.3:
   is split, the far half of its sinks going to a copy of its driver, so
   that no sink gains a level. Routing read leaves up to 1.4 times slower
   than that estimate.
+- The leaf copies hang on the tap nets, which then carried up to 24 gates.
+  A tap over 12 loads is split the same way, its copy fed from the same
+  column and given the taps' rule, and every tap then moves to the centre
+  of its loads. A column that drives more than 10 taps takes ``BUFx24``.
 - A leaf whose earliest sink is more than 30 ps before the latest sink of
-  its clock gets ``BUFx2_ASAP7_75t_L`` delay buffers (about 15 ps each at
-  SS) in front of its driver. No dummy loads are used.
+  its clock (15 ps for ``hclk``) gets ``BUFx2_ASAP7_75t_L`` delay buffers
+  (about 15 ps each at SS) in front of its driver. No dummy loads are used.
+  The ``hclk`` window is the smaller one, because routing added 13 ps to
+  the estimated ``hclk`` spread of release 1.3 (30.2 ps to 43.4 ps) and its
+  limit is 31.2 ps.
 
 ``hclk`` keeps the tree builder, below a ``BUFx12f`` root under the
 ``hclk`` pin, with ``BUFx12f`` above leaf clusters of at most 20 sinks
