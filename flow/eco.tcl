@@ -185,6 +185,14 @@ foreach pin $blocked_pins {
     }
     lappend eco_nets {*}[neighbour_nets $inst] [[$inst findITerm [file tail $pin]] getNet]
 }
+# Every other signal wire goes as well and is routed again along its guide.
+# With only the nets above, each attempt stopped on a pin far from any edit,
+# a new one each time (three pins in three attempts in the build of 83e5003).
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+        lappend eco_nets $net
+    }
+}
 set rerouted [destroy_wires $eco_nets]
 puts "new cells $new_cells, resized or moved cells $changed_cells, listed pins [llength $blocked_pins], wires removed $rerouted"
 global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt

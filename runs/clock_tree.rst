@@ -224,6 +224,92 @@ The slowest clock net is a tap net at 60.2 ps at TT, 0.2 ps over, and the
 ``hclk`` skew is 43.4 ps at SS against 31.2 ps. The full comparison with
 release 1.1 is in the release 1.3 record.
 
+Taps over their limit and the ``hclk`` window
+---------------------------------------------
+
+The build of 83e5003 (sources with the snapshot clear change, the tree of
+cf609b3) repeated both misses on its routed database before the ECO stage,
+with the flow's SPEF::
+
+    hclk register skew at SS                         34.6 ps  limit   31.2 ps  FAIL
+    slowest clock net at TT: clkbuf_tap_19_net, 75.6 ps at TT, 92.6 ps at SS, of 1204 tree nets
+
+On the tree stage's estimate the same tap read 74.5 ps, so here the M3
+price did not overstate it. The tap drove 24 clock gates, twice the tap
+limit, and five more taps drove 13 to 18. The taps are cut at 12 sinks
+when the trunk is built, but the leaf split at TT that follows hangs each
+copy of a gate on its gate's tap net. For ``hclk``, the balance window
+(30 ps, the ``clk`` value) left the estimate at 30.2 ps against a 31.2 ps
+limit, with nothing for routing to spend.
+
+Two changes followed (a6b2235). After the leaf split, a tap over 12 loads
+is cut in two the same way as a leaf, its copy fed from the same column and
+given the taps' spacing rule; every tap then moves to the centre of its
+loads, and a column that drives more than 10 taps takes ``BUFx24``. The
+``hclk`` leaves are balanced to 15 ps. On the placement of 3c69385 the tree
+stage's estimate gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (tree stage estimate, same placement)
+     - before
+     - taps split
+     - taps split, re-centred, column upsized
+   * - slowest tap net at TT (ps)
+     - 90.9 (23 loads)
+     - 72.9 (11 loads, tap off centre)
+     - 38.0
+   * - slowest column net at TT (ps)
+     - 52.7
+     - 78.9 (16 taps)
+     - 68.6 (16 taps, ``BUFx24``)
+   * - ``clk`` insertion at SS (ps)
+     - 360.0
+     - 350.0
+     - 345.2
+   * - ``hclk`` skew at SS (ps)
+     - 26.2
+     - 21.8
+     - 22.1
+
+On the routed databases before the ECO stage, with the flow's SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 83e5003
+     - a6b2235
+     - limit
+   * - ``clk`` register insertion at SS (ps)
+     - 284.9 to 331.0
+     - 268.2 to 307.0
+     - 350
+   * - ``clk`` register skew at SS / FF (ps)
+     - 46.1 / 32.9
+     - 38.8 / 25.9
+     - 60
+   * - SRAM pins from the register mean at SS / FF (ps)
+     - 19.1 / 9.7
+     - 23.9 / 14.4
+     - 20
+   * - slowest clock net at TT (ps)
+     - 75.6 (``clkbuf_tap_19_net``)
+     - 54.4 (``clkbuf_column_0_net``)
+     - 60
+   * - ``hclk`` register skew at SS / FF (ps)
+     - 34.6 / 19.6
+     - 23.3 / 12.7
+     - 31.2
+
+Both misses are closed there, and the SRAM offset is now over its limit.
+The SRAM gates of windows 0 and 1 at the west end reach their clock pins
+at 243 to 253 ps at SS, against 217 to 233 ps for the others, because
+their taps hang on ``clkbuf_column_0`` with 16 taps, and the balance does
+not hold an SRAM to the register mean. The latest SRAM (``u_win0_q``,
+314.3 ps) is the latest ``clk`` sink of the block.
+
 Not done
 --------
 
