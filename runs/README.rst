@@ -275,6 +275,25 @@ so every figure on a macro path is an estimate.
      - 0
      - 0
      - 18,574
+   * - `Release 1.3 <release_1.3.rst>`_ (83e5003, clean run)
+     - routed; ECO stage failed in three attempts (``DRT-1231``), no
+       sign-off of the layout
+     - 0 (+46.7)
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 18,596
+   * - `Release 1.3 <release_1.3.rst>`_ (a6b2235, fresh clone; ECO stage of
+       1969d1a)
+     - routed and extracted; first ECO attempt stopped (``DRT-1231``),
+       ECO stage of 1969d1a rerouting every signal wire
+     - 0 (+44.0)
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 18,586
 
 Area is cell and macro area as placed (the first row is the synthesized
 netlist before scan). Hold is the worst hold slack before the clock tree,

@@ -10,11 +10,73 @@ spare groups (specification, Releases, Clocking, Spare cells, Revision
 cells). Releases 1.1 and 1.2 are rebuilt from e29988e in the same ``make
 signoff`` (specification, Rebuild of releases 1.1 and 1.2).
 
-Release 1.3 is **not signed off**. The clean ``make signoff`` of a730661
-(fresh clone, empty build folder, started 00:33) rebuilt and signed off
-releases 1.1 and 1.2, but its release 1.3 route was stopped: the detailed
-router stayed at 427 to 435 violations from its 8th iteration on. The
-cause and the run that followed are below.
+The sources also carry the snapshot clear rule of the specification
+(Handshakes): with CLEAR, the core clears the sticky flags 24 cycles after
+it sees the request fall, or at the next capture, and only while it sees
+the fabric running, so a fabric reset no longer loses them (design review
+rows K1 to K3, bench case ``snapshot_clear_reset``).
+
+Release 1.3 is **not signed off** yet. The last builds are below, newest
+first, and the earlier routes of this release after them.
+
+Build of a6b2235 and 1969d1a
+----------------------------
+
+A fresh clone of a6b2235 with an empty build folder ran the release 1.3
+steps of ``make signoff`` one after another at 6 threads: the flow from
+synthesis, sign-off and the own checks. The rebuild of releases 1.1 and
+1.2 was not part of it. Synthesis gave 68,646 cells (18,276 SLVT, 26.6%).
+The tree stage::
+
+    clock gates: 14 SRAM gates moved, 86 register gates moved, 366 copies added
+    clock trunk: 131 leaf buffers, 48 taps in 8 slices, 525 trunk sinks
+    clock slew: 33 leaves split against 35 ps at TT
+    clock taps: 15 taps split against 12 sinks, 2 columns upsized
+    clock balance: 195 delay buffers, 0 mixed drivers left alone
+
+The repair after the tree inserted 648 hold buffers. Global routing ended
+with no overflow (M2 41.4%, M3 32.3%), setup +61.1 ps at SS and hold
++14.6 ps at FF on its estimate. The detailed router fell from 26,141
+violations to 4,218, 3,221, 150, 14, 1 and 0. On the routed database with
+the flow's SPEF, setup is +44.0 ps at SS and hold +8.7 ps at FF, and the
+clock tree meets every limit but the SRAM offset (23.9 ps at SS against
+20 ps, `Clock tree <clock_tree.rst>`_).
+
+Its ECO stage added 20 slew buffers and 2 hold buffers and routed their
+nets and neighbours again, as in the build of 83e5003 below, and stopped
+the same way::
+
+    [ERROR DRT-1231] Pin u_prefilter/coef_hold_i\[38\]$_DFF_P_/SE does not have access point
+
+We stopped it there. The ECO stage now takes every signal wire off and
+routes it again along its guide, keeping the clock wires (1969d1a). The
+stages before it read nothing that changed, so the same build folder went
+on from the routed database with the ECO stage of 1969d1a: 68,453 wires
+removed.
+
+Clean run of 83e5003
+--------------------
+
+The clean ``make signoff`` of 83e5003 (fresh clone, empty build folder)
+routed release 1.3 clean (26,619 violations down to 0 in six iterations)
+with the clock tree of cf609b3, and missed the same two clock limits
+(``hclk`` skew 34.6 ps at SS, ``clkbuf_tap_19_net`` 75.6 ps at TT, before
+the ECO stage). Its ECO stage then failed. Each of its three attempts
+stopped in the second iteration on one pin that no edit had touched, a new
+one each time, after the attempt before had taken the wires off the nets
+around the last one::
+
+    [ERROR DRT-1231] Pin u_window_ctrl/win_addr\[28\]$_DFF_P_/D does not have access point
+    [ERROR DRT-1231] Pin u_backward/u_branch_metric/branch\[33\]$_DFF_P_/SI does not have access point
+    [ERROR DRT-1231] Pin u_combiner/fwd_branch_a\[9\]$_DFF_P_/SI does not have access point
+
+Sign-off then found no ECO database and failed every layout check (6
+passed: lock, design, bench, coverage, mutants, size). We stopped the rebuild
+of releases 1.1 and 1.2 in that run, to free its eight threads, before it
+finished, so these builds give no new figure for them; e29988e is unchanged
+since the clean run of a730661 below rebuilt both equal to their digests.
+Its own checks were stopped as well, since they started the ECO stage
+again.
 
 Releases 1.1 and 1.2 in the clean run of a730661
 ------------------------------------------------

@@ -13,52 +13,48 @@ macros of the new release, and placed four times on the demodulator ASIC.
 
 The picture is the routed block of release 1.3 (M = 4) before its ECO
 stage, from the build of cf609b3 that ran from the clock tree stage on
-(not a clean run): the SRAM row along the south edge, prefilter and AHB
-slave at the west end, recursions and combiner above the row, with the M7
-to M9 power straps over the whole strip.
+(not a clean run, and an earlier clock tree): the SRAM row along the south
+edge, prefilter and AHB slave at the west end, recursions and combiner
+above the row, with the M7 to M9 power straps over the whole strip.
 
 ## Status
 
 The sources are release 1.3, a respin of every layer with the function of
-release 1.2 in the RTL, REVISION (0x3F8) reading 0x00000103 from revision
-cells, a `clk` tree built by script for hand-off (specification, Clocking),
-a revised spare mix and fewer routing tracks over the spare groups.
-**Release 1.3 is not signed off**: no build of it has reached sign-off yet.
-Releases 1.1 and 1.2 stay signed off, and `make signoff` now rebuilds them
-from e29988e, the commit that signed them off (specification, Rebuild of
-releases 1.1 and 1.2). See [Release 1.3](runs/release_1.3.rst).
+release 1.2 and the snapshot clear rule of the specification (Handshakes),
+REVISION (0x3F8) reading 0x00000103 from revision cells, a `clk` tree built
+by script for hand-off (specification, Clocking), a revised spare mix and
+fewer routing tracks over the spare groups. **Release 1.3 is not signed
+off**: no build of these sources has reached sign-off yet. Releases 1.1 and
+1.2 stay signed off, and `make signoff` rebuilds them from e29988e, the
+commit that signed them off (specification, Rebuild of releases 1.1 and
+1.2). See [Release 1.3](runs/release_1.3.rst).
 
+- The build of a6b2235 (fresh clone, empty build folder, the release 1.3
+  steps of `make signoff` without the rebuild of releases 1.1 and 1.2)
+  routed clean. Before its ECO stage, on the flow's SPEF, setup is +44.0 ps
+  at SS and hold +8.7 ps at FF, and `make check-clock-tree` gives `clk`
+  registers at 268.2 to 307.0 ps at SS (limit 350), skew 38.8 ps at SS and
+  25.9 ps at FF (limit 60), `hclk` skew 23.3 ps at SS (limit 31.2), and
+  54.4 ps on the slowest clock net at TT (limit 60). The SRAM clock pins
+  reach 23.9 ps from the register mean at SS, over the 20 ps limit
+  (pending). Its ECO stage stopped on a pin without access (`DRT-1231`);
+  the ECO stage of 1969d1a, which routes every signal wire again, was
+  running on that routed database at this commit.
+- The clean `make signoff` of 83e5003 routed release 1.3 clean with the
+  earlier clock tree (`hclk` skew 34.6 ps, one tap net 75.6 ps at TT), and
+  its ECO stage failed in three attempts on a new pin each time, so its
+  sign-off found no ECO database. Its rebuild of releases 1.1 and 1.2 was
+  stopped unfinished.
+- CI (`.ci/run`, empty HOME) passed on 5b149a8: 7 passed, 0 failed, 34.6
+  minutes beside two builds. Later commits change the ECO stage, which CI
+  does not run, and documents and run records.
 - The clean `make signoff` of a730661 (fresh clone, empty build folder)
-  rebuilt both earlier releases beside the release 1.3 build: release 1.1
-  equal to its layer digest in all 43 layers, **SIGNOFF PASS** (27 checks,
-  `lock` not applicable in the work tree), 18 of 18 own checks; release 1.2
-  **SIGNOFF PASS** (29 checks), 18 of 18 own checks, 9 changed masks, equal
-  to its new layer digest in all 43 layers; recorded figures of both equal
-  to the committed ones; the tools list, digest and record comparisons each
-  failed on their bad inputs.
-- Release 1.3's route did not finish in that run, nor in the next build.
-  M2 obstructions over open spare outputs left the detailed router at 427
-  violations (dropped in 2ed1c3f), and then a double-width rule on the clock
-  trunk, which the platform's width tables do not allow, left it at 138
-  (rule changed to double spacing in cf609b3).
-- The build of cf609b3, run from the clock tree stage on with the
-  placement of a730661, routed clean (0 router violations). On its routed
-  database before the ECO stage, with the flow's SPEF, `make
-  check-clock-tree` gives `clk` registers at 281.3 to 322.9 ps at SS (limit
-  350), skew 41.7 ps at SS and 32.2 ps at FF (limit 60), SRAM pins within
-  18.0 ps of the register mean (limit 20), 17 of 17 trunk nets with their
-  rule, 491 `clk` buffers and no dummy load. It fails on the slowest clock
-  net, a tap net at 60.2 ps at TT (72.4 ps at SS; limit 60, trunk nets of
-  release 1.1 up to 178 ps), and on the `hclk` skew, 43.4 ps at SS against
-  31.2 ps (25.1 ps at FF). Setup is +47.3 ps at SS and hold -3.4 ps before
-  the ECO stage, which was not run. No sign-off ran on release 1.3.
-- On the tree stage's estimate the new `clk` tree gives registers at 314.7
-  to 348.4 ps at SS (skew 33.6 ps; release 1.1 379 to 496 ps, 116.4 ps),
-  24.8 ps of skew at FF, SRAM pins up to 20.8 ps from the register mean
-  (limit 20), 58.0 ps of worst clock net slew at TT and `hclk` at 30.2 ps,
-  with every register 7 cells below the pin.
-- CI (`.ci/run`, empty HOME) passed on a730661: 7 passed, 0 failed,
-  23 minutes. It passed on cf609b3 as well: 7 passed, 0 failed, 23 minutes.
+  rebuilt both earlier releases: release 1.1 equal to its layer digest in
+  all 43 layers, **SIGNOFF PASS** (27 checks, `lock` not applicable in the
+  work tree), 18 of 18 own checks; release 1.2 **SIGNOFF PASS** (29
+  checks), 18 of 18 own checks, 9 changed masks, equal to its new layer
+  digest in all 43 layers; recorded figures of both equal to the committed
+  ones. e29988e has not changed since.
 
 The table below holds releases 1.1 and 1.2 as signed off in the clean run
 of 555188f; the run of a730661 rebuilt both equal to their digests and
@@ -173,10 +169,10 @@ and the first hand-off views ([Closure](runs/closure.rst),
 Open items and known weaknesses of release 1.1, for a later base-layer
 release:
 - ECO pin access: a detailed route started on the routed block can stop on
-  a pin that no edit touched (`DRT-1231`). The ECO lists the pin, clears
-  the wires around it and routes again. The release 1.1 build needed that
-  once, on `u_backward/u_branch_metric/branch[374]` D (release 1.0: once,
-  on a scan-enable pin).
+  a pin that no edit touched (`DRT-1231`). The release 1.1 build needed one
+  retry with the wires around the pin cleared; release 1.3 stopped on a new
+  pin in each of three such retries, so its ECO stage now routes every
+  signal wire again along its guide (1969d1a).
 - The trunk of the `clk` tree has nets up to 178 ps of slew at TT after
   routing, and no non-default rule. The release 1.3 sources replace the
   tree (gates at their sinks, buffer sizes by level, double spacing on the
@@ -266,8 +262,8 @@ takes the flow through placement with its own checks, runs
 `signoff run --early` on the placed database, checks the floorplan and scan
 targets, and runs the project's own checks (`check-macros`, `check-slvt`,
 `check-scan`, `check-reset-x`, `check-exceptions`, `check-corner-arcs`,
-`check-spares`) on the placed database. It took about 28 minutes for
-135340f, before release 1.3.
+`check-spares`) on the placed database. It took 34.6 minutes for
+5b149a8, beside two layout builds.
 
 `make signoff` runs two builds side by side. Releases 1.1 and 1.2 are
 rebuilt in a work tree of e29988e by that commit's own `make signoff` at 8
