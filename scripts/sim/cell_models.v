@@ -13,8 +13,9 @@ module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   assign GCLK = CLK & enable;
 endmodule
 
-// The flow sizes the register clock gates up to the LVT x2 gate and the
-// SRAM clock gates up to the LVT x4 gate.
+// Release 1.1 sized the register clock gates up to the LVT x2 gate and the
+// SRAM clock gates up to the LVT x4 gate. Release 1.3 builds its register
+// gates as the LVT x4 gate and its SRAM gates as the LVT x5 gate.
 module ICGx2_ASAP7_75t_L (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA, SE, CLK;
@@ -23,6 +24,13 @@ module ICGx2_ASAP7_75t_L (GCLK, ENA, SE, CLK);
 endmodule
 
 module ICGx4_ASAP7_75t_L (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+
+  ICGx1_ASAP7_75t_R u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
+
+module ICGx5_ASAP7_75t_L (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA, SE, CLK;
 
