@@ -11,13 +11,11 @@ time and verify the block from the hand-off views alone. What the block
 does at its ports is in the interface document, and its inside in the
 specification.
 
-Measured figures come from the routed database of commit 734e5e0 (release
-1.0) and its sign-off run. They stand only in the tables and paragraphs that
-name that run, so that a later run can replace them in place. They are
-release 1.0 figures. Release 1.3 has a new placement and a new clock tree,
-and its routed database has not been signed off, so the clock arrival,
-scan chain, IR drop and power tables below must not be used to balance or
-budget a release 1.3 instance.
+Measured figures come from the routed ECO database of the release 1.3
+build of 1969d1a (``make eco``, then ``signoff run`` with SIGNOFF PASS and
+the project's own checks on that database). They stand only in the tables
+and paragraphs that name that run, so that a later run can replace them in
+place.
 
 Release 1.3 is handed over. It is a respin of all layers with the function
 of release 1.2, which was a metal-only ECO of release 1.1 (new pilot words
@@ -198,7 +196,7 @@ unrelated sources. Each clock drives a balanced tree of its own inside the
 block, with the SRAM clock pins balanced with the registers. The chip treats the ``clk`` and ``hclk`` pins of each instance
 as sinks with the insertion delay below.
 
-.. list-table:: Clock arrival, ``make check-clock-tree`` and the sign-off run of 734e5e0 (ps)
+.. list-table:: Clock arrival, ``make check-clock-tree`` and the sign-off run of the release 1.3 build of 1969d1a (ps)
    :header-rows: 1
    :widths: 32 10 10 10 10 10 18
 
@@ -209,61 +207,61 @@ as sinks with the insertion delay below.
      - max
      - skew
      - from
-   * - ``clk``, 6,698 registers
+   * - ``clk``, 6,706 registers
      - SS
-     - 335.0
-     - 403.3
-     - 487.4
-     - 152.4
+     - 267.9
+     - 290.5
+     - 306.6
+     - 38.7
      - check-clock-tree
-   * - ``clk``, 6,698 registers
+   * - ``clk``, 6,706 registers
      - FF
-     - 195.0
-     - 241.3
-     - 309.4
-     - 114.4
+     - 173.5
+     - 185.2
+     - 198.9
+     - 25.4
      - check-clock-tree
    * - ``clk``, 14 SRAMs
      - SS
-     - 363.0
-     - 414.6
-     - 493.8
-     - 130.8
+     - 274.4
+     - 292.1
+     - 316.5
+     - 42.2
      - check-clock-tree
    * - ``clk``, 14 SRAMs
      - FF
-     - 207.5
-     - 237.5
-     - 285.8
-     - 78.4
+     - 170.8
+     - 182.8
+     - 198.8
+     - 28.0
      - check-clock-tree
-   * - ``hclk``, 1,036 registers
+   * - ``hclk``, 1,037 registers
      - SS
-     - 240.9
-     - 256.0
-     - 268.3
-     - 27.4
+     - 181.1
+     - 189.7
+     - 204.7
+     - 23.6
      - check-clock-tree
-   * - ``hclk``, 1,036 registers
+   * - ``hclk``, 1,037 registers
      - FF
-     - 137.4
-     - 147.5
-     - 156.7
-     - 19.3
+     - 100.1
+     - 105.2
+     - 112.9
+     - 12.9
      - check-clock-tree
    * - ``clk``, budget reference
      - SS / FF
      -
-     - 377.5 / 226.3
+     - 268.6 / 172.0
      -
-     - 13.2 / 12.5
+     - 6.1 / 6.0
      - sign-off
    * - ``hclk``, budget reference
      - SS / FF
      -
-     - 238.4 / 137.9
+     - 174.6 / 97.5
      -
-     - 14.4 / 9.6
+     - 14.2 / 7.4
      - sign-off
 
 The check-clock-tree rows are the late arrival of the rising edge at the
@@ -275,8 +273,13 @@ clock the constraints take the mean over all its registers of the arrival
 midway between early and late, and refer every port delay to the clock pin
 of the register nearest that mean. The skew column of these rows is the
 largest distance of a port register from the mean (70 port registers on
-``clk``, 1,028 on ``hclk``), which the sign-off holds to 62.5 ps on ``clk``
+``clk``, 1,029 on ``hclk``), which the sign-off holds to 62.5 ps on ``clk``
 and 250 ps on ``hclk`` in the functional mode.
+
+The SRAM clock pins of the two west window pairs arrive up to 26.0 ps after
+the register mean at SS, more than the block's own 20 ps target, so their
+hold and setup margins against the registers are those that sign-off
+measured with this spread.
 
 
 Resets
@@ -453,7 +456,7 @@ What the chip must do:
   the specification's 3% per rail. The drops add, so the chip's share is
   the 3% less the block's own drop below.
 
-.. list-table:: Static IR drop, sign-off run of 734e5e0
+.. list-table:: Static IR drop, sign-off run of the release 1.3 build of 1969d1a
    :header-rows: 1
    :widths: 12 22 36 30
 
@@ -507,11 +510,10 @@ tester gets half of each shift cycle at the ports (section Port budgets).
 ``scan_en`` has no timing budget of its own and must be settled well ahead
 of the first shift edge. In functional operation it is held at 0.
 
-The chain lengths below are from the routed database of release 1.0. They agree with
-the specification, section Sizes (2 chains on ``hclk`` of 518 flops, 10 on
-``clk`` of 669 or 670).
+The chain lengths below are from the routed ECO database of the release
+1.3 build of 1969d1a.
 
-.. list-table:: Scan chains, ``make check-scan`` on the routed database of 734e5e0
+.. list-table:: Scan chains, ``make check-scan`` on the routed ECO database of the release 1.3 build of 1969d1a
    :header-rows: 1
    :widths: 30 12 12 46
 
@@ -525,24 +527,16 @@ the specification, section Sizes (2 chains on ``hclk`` of 518 flops, 10 on
      - true
    * - ``scan_in[1]``, ``scan_out[1]``
      - ``hclk``
-     - 518
-     - true
-   * - ``scan_in[2]``, ``scan_out[2]``
-     - ``clk``
-     - 669
+     - 519
      - inverted
-   * - bits 3 to 6
+   * - bits 2, 4, 7 and 9
      - ``clk``
      - 670
      - true
-   * - ``scan_in[7]``, ``scan_out[7]``
+   * - bits 3, 5, 6, 8, 10 and 11
      - ``clk``
-     - 669
+     - 671
      - inverted
-   * - bits 8 to 11
-     - ``clk``
-     - 670
-     - true
 
 - Every scan flop is an ``SDFHx1_ASAP7_75t_L``, which has only an inverting
   output, so the bit inverts at every stage. A chain of odd length comes
@@ -578,26 +572,26 @@ and Resets.
 Power
 -----
 
-.. list-table:: Power of one instance at the testbench workload, sign-off run of 734e5e0
+.. list-table:: Power of one instance at the testbench workload, sign-off run of the release 1.3 build of 1969d1a
    :header-rows: 1
    :widths: 50 50
 
    * - part
      - power (mW)
    * - total
-     - 70.97
+     - 70.13
    * - 14 SRAMs (estimate)
-     - 47.99
+     - 48.00
    * - clock tree
-     - 3.53
+     - 2.90
    * - sequential cells
-     - 4.86
+     - 4.89
    * - combinational cells
-     - 14.58
+     - 14.34
    * - leakage, included above
-     - 2.00
+     - 1.99
    * - four instances at the same workload
-     - about 284
+     - about 281
 
 The workload is the testbench's run ``test=workload``, which writes a
 configuration and then sends samples at the full rate of one pair every
@@ -624,10 +618,11 @@ therefore rest on a model and not on the memory release:
   as a reference to an empty cell named after its master, at the position
   of the macro placement table, so the release's cell of that name takes
   its place when merged.
-- DRC and LVS of the block. In the sign-off run of 734e5e0 the SRAMs were
-  black boxes taken as their LEF pins. The DRC deck ran on 76 of the die's
-  378 windows and reported 44,657 markers, all in 17 rules that stock ASAP7
-  blocks break too, and none in any other rule. ASAP7 has no LVS deck, so
+- DRC and LVS of the block. In the sign-off run of the release 1.3 build
+  of 1969d1a the SRAMs were black boxes taken as their LEF pins. The DRC
+  deck ran on 76 of the die's 378 windows and reported 44,080 markers, all
+  in 17 rules that stock ASAP7 blocks break too, and none in any other
+  rule. ASAP7 has no LVS deck, so
   the metal and vias of the GDS were traced to the cells' pins and no
   device was extracted.
 

@@ -284,16 +284,16 @@ so every figure on a macro path is an estimate.
      - 0
      - 0
      - 18,596
-   * - `Release 1.3 <release_1.3.rst>`_ (a6b2235, fresh clone; ECO stage of
-       1969d1a)
-     - routed and extracted; first ECO attempt stopped (``DRT-1231``),
-       ECO stage of 1969d1a rerouting every signal wire
-     - 0 (+44.0)
+   * - `Release 1.3 <release_1.3.rst>`_ (a6b2235, fresh clone; ECO stage and
+       sign-off of 1969d1a)
+     - routed ECO database, SIGNOFF PASS; own checks 18 of 20 (SRAM clock
+       offset and spare tracks pending)
+     - 0 (+51.3)
      - 0
-     - +8.7
+     - +8.8
      - 0
      - 0
-     - 18,586
+     - 18,528
 
 Area is cell and macro area as placed (the first row is the synthesized
 netlist before scan). Hold is the worst hold slack before the clock tree,

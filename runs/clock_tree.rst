@@ -310,6 +310,17 @@ their taps hang on ``clkbuf_column_0`` with 16 taps, and the balance does
 not hold an SRAM to the register mean. The latest SRAM (``u_win0_q``,
 314.3 ps) is the latest ``clk`` sink of the block.
 
+On the routed ECO database of the build of 1969d1a, with its own SPEF
+(``make final-checks``), the figures hardly move: ``clk`` registers at
+267.9 to 306.6 ps at SS, skew 38.7 ps at SS and 25.4 ps at FF, SRAM pins
+up to 26.0 ps from the register mean at SS (14.4 ps at FF), slowest clock
+net 54.6 ps at TT (``clkbuf_column_0_net``), ``hclk`` skew 23.6 ps at SS,
+17 of 17 trunk nets with their rule, 373 ``clk`` buffers, 414 gates and
+no dummy load. The SRAM offset stands as a pending row. The picture
+(``runs/clock_tree_1.3.png``) shows that tree by level over the placement.
+
+.. image:: clock_tree_1.3.png
+
 Not done
 --------
 

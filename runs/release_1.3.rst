@@ -16,8 +16,11 @@ it sees the request fall, or at the next capture, and only while it sees
 the fabric running, so a fabric reset no longer loses them (design review
 rows K1 to K3, bench case ``snapshot_clear_reset``).
 
-Release 1.3 is **not signed off** yet. The last builds are below, newest
-first, and the earlier routes of this release after them.
+Release 1.3 gives **SIGNOFF PASS** on the routed ECO database of the build
+of 1969d1a below. Two of the project's own targets are missed there (SRAM
+clock offset, free tracks at spare pins), so it is not signed off under
+the project's rule. The last builds are below, newest first, and the
+earlier routes of this release after them.
 
 Build of a6b2235 and 1969d1a
 ----------------------------
@@ -48,11 +51,81 @@ the same way::
 
     [ERROR DRT-1231] Pin u_prefilter/coef_hold_i\[38\]$_DFF_P_/SE does not have access point
 
-We stopped it there. The ECO stage now takes every signal wire off and
-routes it again along its guide, keeping the clock wires (1969d1a). The
-stages before it read nothing that changed, so the same build folder went
-on from the routed database with the ECO stage of 1969d1a: 68,453 wires
-removed.
+We stopped it in its second attempt. The ECO stage now takes every signal
+wire off and routes it again along its guide, keeping the clock wires
+(1969d1a). The stages before it read nothing that changed, so the same
+build folder went on from the routed database with the ECO stage of
+1969d1a::
+
+    new cells 22, resized or moved cells 0, listed pins 0, wires removed 68453
+    router violations 0
+    slow  setup worst slack      51.3 ps
+    fast  hold  worst slack       8.8 ps
+
+The router took 26,552 violations to 0 in about an hour, as long as the
+first detailed route. Sign-off ran on that database with ``-j 10``, beside
+the own checks::
+
+    PASS  routing      6 of 6 items passed, 875 s
+    PASS  ir           2 of 2 items passed, 906 s
+    PASS  drc          3 of 3 items passed, 963 s
+    PASS  faults       3 of 3 items passed, 132 s
+    SIGNOFF PASS ftnr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - release 1.2 (555188f)
+     - release 1.3 (1969d1a)
+   * - setup, worst over modes and corners (ps)
+     - +29.8
+     - +51.3 (``u_backward/u_branch_metric/bank_q`` to ``branch[63]``)
+   * - hold, worst (ps)
+     - +2.4
+     - +8.8 (FF, ``u_product/word_data[19]`` to ``u_win0_q`` ``wd_in[19]``)
+   * - clock-pin slew at TT (ps)
+     - 46.5
+     - 41.1
+   * - ``clk`` port registers from the mean at SS (ps)
+     -
+     - 6.1 of 62.5
+   * - power at TT (mW)
+     - 70.2
+     - 70.1 (clock 2.9)
+   * - IR drop, worst rail
+     - 0.69%
+     - 0.69% (``VSS``, 4.81 mV)
+   * - synthesized cells
+     - 68,263
+     - 68,632
+   * - cell area placed (um2)
+     - 9,404.5 (release 1.1)
+     - 9,399.0
+   * - signal wire (um)
+     - 572,497 (release 1.1)
+     - 569,506
+
+The own checks ran on the same database (``make final-checks``)::
+
+    final checks: 15 passed, 5 failed
+
+``check-scan``, ``check-reset-x`` and the scan bad input of
+``check-bad-inputs`` could not build the ECO netlist, because the
+simulation models had no ``ICGx5_ASAP7_75t_L``, the SRAM clock gate of
+release 1.3 (``%Error-MODMISSING``). With the model added (c906f55) they
+passed on the same database: 12 chains of 518 to 671 flops shift with 0
+wrong bits, no unknown output after reset, and every bad input fails.
+The other two failures stand as pending rows::
+
+    clk SRAM pins from the register mean at SS       26.0 ps  limit   20.0 ps  FAIL
+    check-spare-tracks: FAIL, 41 pins below 2 free M2 tracks: spare_10_0_aoi22/A1 ...
+
+The SRAM offset is a cost of the tap change (`Clock tree
+<clock_tree.rst>`_): the gates of windows 0 and 1 hang on the taps of the
+most loaded column. The spare tracks were measured on a routed release 1.3
+database for the first time; release 1.1, routed without the reduced
+capacity over the groups, had 205 such pins.
 
 Clean run of 83e5003
 --------------------
@@ -349,24 +422,25 @@ libraries, not sign-off's own extraction.
 Not done or not checked
 -----------------------
 
-- Release 1.3 has no sign-off run, no ECO stage, no hand-off views and no
-  clean ``make signoff``. Its setup, hold, power and hold-buffer count
-  against release 1.1 (setup +30.3 ps, hold +9.1 ps, clock power 2.89 mW,
-  total 70.4 mW, 1,431 hold buffers) are not measured yet, and
-  ``make handoff-pins`` has not run on a release 1.3 hand-off.
-- ``make check-spare-tracks`` has not run on a routed release 1.3
-  database. On release 1.1 it fails at every threshold (205 pins below 2
-  free M2 tracks), which was routed without the reduced capacity.
+- The build of 1969d1a ran the release 1.3 steps of ``make signoff``, not
+  the whole target: the rebuild of releases 1.1 and 1.2 in the
+  clean run of 83e5003 was stopped, so the last rebuild of both is that of
+  a730661.
+- Its stages up to the routed database ran at a6b2235; their inputs equal
+  those of 1969d1a (stage hashes), and the ECO stage onward ran at
+  1969d1a. Sign-off's bench ran the cases of that commit, the
+  ``snapshot_clear_reset`` rounds at 1, 2 and 3 ``hclk`` edges after the
+  copy included.
+- ``check-clock-tree`` fails on the SRAM offset (26.0 ps against 20 ps)
+  and ``check-spare-tracks`` on 41 pins; both pending. A column split for
+  ``clkbuf_column_0`` was not tried.
 - The revision bit flip (``make revision-flip``) has not been run, so the
   masks that one bit changes (M1, V1 and M2 expected) are not measured
   (design review row J1).
-- The SRAM clock pins reached 20.8 ps from the register mean on the tree
-  stage's estimate, over the 20 ps limit, and 18.0 ps after routing.
-- The ``hclk`` skew (43.4 ps at SS after routing) and one tap net's slew
-  (60.2 ps at TT) miss their limits. Neither has had a second attempt.
 - The release 1.2 ECO gives undecided outputs 5 s of Yices each, so a
   loaded machine could rebuild a different release 1.2 (row J3). The run of
   a730661 rebuilt it equal to its digest next to two other builds.
-- Kept open as listed for this release: SDCs read in OpenROAD only, the ECO
-  route's listed-pin retry (``DRT-1231``), and the upper wiring of touched
-  nets routed again in a metal ECO (row G2).
+- The ECO stage now routes every signal wire again, about an hour here; a
+  smaller reroute stopped on ``DRT-1231`` in every attempt.
+- Kept open as listed for this release: SDCs read in OpenROAD only, and the
+  upper wiring of touched nets routed again in a metal ECO (row G2).

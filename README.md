@@ -11,11 +11,10 @@ macros of the new release, and placed four times on the demodulator ASIC.
 
 ![routed block](runs/release_1.3_route.png)
 
-The picture is the routed block of release 1.3 (M = 4) before its ECO
-stage, from the build of cf609b3 that ran from the clock tree stage on
-(not a clean run, and an earlier clock tree): the SRAM row along the south
-edge, prefilter and AHB slave at the west end, recursions and combiner
-above the row, with the M7 to M9 power straps over the whole strip.
+The picture is the routed ECO database of release 1.3 (M = 4), build of
+1969d1a: the SRAM row along the south edge, prefilter and AHB slave at the
+west end, recursions and combiner above the row, with the M7 to M9 power
+straps over the whole strip.
 
 ## Status
 
@@ -23,49 +22,81 @@ The sources are release 1.3, a respin of every layer with the function of
 release 1.2 and the snapshot clear rule of the specification (Handshakes),
 REVISION (0x3F8) reading 0x00000103 from revision cells, a `clk` tree built
 by script for hand-off (specification, Clocking), a revised spare mix and
-fewer routing tracks over the spare groups. **Release 1.3 is not signed
-off**: no build of these sources has reached sign-off yet. Releases 1.1 and
-1.2 stay signed off, and `make signoff` rebuilds them from e29988e, the
-commit that signed them off (specification, Rebuild of releases 1.1 and
-1.2). See [Release 1.3](runs/release_1.3.rst).
+fewer routing tracks over the spare groups. Release 1.3 gives **SIGNOFF
+PASS** (29 checks), but two of the project's own targets are missed and
+stand in `signoff/pending`, so **release 1.3 is not signed off** under the
+project's rule: the west SRAM clock pins reach 26.0 ps from the register
+mean at SS (target 20 ps), and 41 of 2,912 spare-cell pins have fewer than
+two free M2 tracks. See [Release 1.3](runs/release_1.3.rst). Releases 1.1
+and 1.2 stay signed off.
 
-- The build of a6b2235 (fresh clone, empty build folder, the release 1.3
-  steps of `make signoff` without the rebuild of releases 1.1 and 1.2)
-  routed clean. Before its ECO stage, on the flow's SPEF, setup is +44.0 ps
-  at SS and hold +8.7 ps at FF, and `make check-clock-tree` gives `clk`
-  registers at 268.2 to 307.0 ps at SS (limit 350), skew 38.8 ps at SS and
-  25.9 ps at FF (limit 60), `hclk` skew 23.3 ps at SS (limit 31.2), and
-  54.4 ps on the slowest clock net at TT (limit 60). The SRAM clock pins
-  reach 23.9 ps from the register mean at SS, over the 20 ps limit
-  (pending). Its ECO stage stopped on a pin without access (`DRT-1231`);
-  the ECO stage of 1969d1a, which routes every signal wire again, was
-  running on that routed database at this commit.
-- The clean `make signoff` of 83e5003 routed release 1.3 clean with the
-  earlier clock tree (`hclk` skew 34.6 ps, one tap net 75.6 ps at TT), and
-  its ECO stage failed in three attempts on a new pin each time, so its
-  sign-off found no ECO database. Its rebuild of releases 1.1 and 1.2 was
-  stopped unfinished.
+Every release 1.3 figure below comes from one build in a fresh clone with
+an empty build folder: the flow from synthesis to the routed database at
+a6b2235, whose inputs up to that stage equal those of 1969d1a, then the
+ECO stage, `signoff run --record` and the own checks at 1969d1a. It ran the
+release 1.3 steps of `make signoff`, not the rebuild of releases 1.1 and
+1.2. Three own checks could not build the ECO netlist, for want of a
+simulation model of the SRAM clock gate; with the model added (c906f55),
+`check-scan`, `check-reset-x` and the bad inputs passed on the same
+database. Later commits change documents, run records and pictures.
+
+- Sign-off: setup +51.3 ps at SS, hold +8.8 ps at FF, no slew, capacitance
+  or clock-pin slew miss, 0 router violations, 0 opens, DRC and LVS clean
+  as far as the kit's deck and tracing reach, IR drop 0.69%, 70.1 mW.
+- Own checks: 15 of 20 pass in the run, 18 of 20 with the three rerun on
+  the same database; `check-clock-tree` and `check-spare-tracks` fail as
+  above. The `clk` tree gives registers at 267.9 to 306.6 ps at SS, skew
+  38.7 ps at SS and 25.4 ps at FF, `hclk` skew 23.6 ps, and 54.6 ps on the
+  slowest clock net at TT.
+- The clean `make signoff` of 83e5003, with the earlier clock tree and ECO
+  stage, routed clean but its ECO stage failed in three attempts on a new
+  pin without access each time (`DRT-1231`), so its sign-off found no ECO
+  database. The ECO stage now routes every signal wire again (1969d1a).
+  Its rebuild of releases 1.1 and 1.2 was stopped unfinished; e29988e has
+  not changed since the clean run of a730661 rebuilt both equal to their
+  layer digests and signed them off again.
 - CI (`.ci/run`, empty HOME) passed on 5b149a8: 7 passed, 0 failed, 34.6
-  minutes beside two builds. Later commits change the ECO stage, which CI
-  does not run, and documents and run records.
-- The clean `make signoff` of a730661 (fresh clone, empty build folder)
-  rebuilt both earlier releases: release 1.1 equal to its layer digest in
-  all 43 layers, **SIGNOFF PASS** (27 checks, `lock` not applicable in the
-  work tree), 18 of 18 own checks; release 1.2 **SIGNOFF PASS** (29
-  checks), 18 of 18 own checks, 9 changed masks, equal to its new layer
-  digest in all 43 layers; recorded figures of both equal to the committed
-  ones. e29988e has not changed since.
+  minutes beside two builds. Later commits change the ECO stage and the
+  netlist simulation models, which CI does not run, and documents.
 
-The table below holds releases 1.1 and 1.2 as signed off in the clean run
-of 555188f; the run of a730661 rebuilt both equal to their digests and
-recorded figures.
+| target | limit | release 1.3 (build of 1969d1a) | release 1.2 (run of 555188f) | from |
+|---|---|---|---|---|
+| throughput | 400 Msym/s (LLR pairs per us) | 400 | 400 | bench `test=workload` |
+| sample-in to LLR-out latency | at most 2,100 cycles | 1,560 (1,559 for odd arrivals), every LLR checked | 1,560, every LLR checked | bench, every run |
+| port outputs against the reference model | bit- and cycle-exact | 12 of 12 runs exact on the RTL, and on the synthesized and ECO netlists from 3 random starts and all ones; 48 of 48 random-start RTL runs | 12 of 12 runs exact on the release 1.2 RTL and cases, and on both netlists | bench, gatesim, `make bench-random` |
+| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | 90% (27 of 30), 100% (20 of 20) | mutants |
+| coverage | 90% lines and branches | 98.7% lines, 96.9% branches | 98.7% lines, 96.8% branches | coverage |
+| core clock setup | 1.25 ns at SS, 5% OCV, 38 ps | +51.3 ps worst (SS) | +29.8 ps worst (SS) | slack, extracted |
+| hold | 0 at every corner | +8.8 ps worst (FF) | +2.4 ps worst (FF) | slack, extracted |
+| fabric clock and shift mode | 5.0 ns func, 10 ns shift | met (shift setup +759 ps at SS) | met (shift setup +641 ps at SS) | slack |
+| slew, capacitance, port buffers | Liberty and SDC limits | met, worst slew 279 ps of 320, worst capacitance 20.3 of 23.0 fF; every port buffered | met, worst slew 287.9 ps of 320 | electrical |
+| clock-pin slew | 60 ps at TT | 41.1 ps | 46.5 ps | clocks |
+| static IR drop | at most 3% per rail | 0.69% (4.8 mV) from the M9 pins | 0.69% (4.8 mV) | ir |
+| DRC, LVS, routing | clean | clean: 0 router violations, 0 of 69,533 nets open, LVS clean, deck clean on the 76 of 378 windows that it ran | clean, likewise | drc, lvs, routing |
+| equivalence, RTL match, crossings | clean | pass; the one-bit revision fault caught by equiv | pass | equiv, rtl, crossings, faults |
+| power |  | 70.1 mW (48.0 mW SRAMs, estimate; clock 2.9 mW) | 70.2 mW | power |
+| size | about 47,000 cells, 14 macros | 68,632 synthesized at M = 4; 14 macros | 68,263 synthesized | size |
+| outline | frozen at RTL freeze, die at most 34,332 um2 | die 414.18 x 82.89 um (34,331 um2), pins and macros as release 1.1; 55.0% placed | unchanged | placement, goals, `make check-floorplan` |
+| SLVT share | at most 35% of cells | 20.5% | 21.2% | `make check-slvt` |
+| macros of the new release only | no `fakeram_256x128` | 12 `fakeram_256x64`, 2 `fakeram7_256x32` in the database and in the GDS | unchanged | `make check-macros-gds` |
+| scan | chains of at most 800 flops | 12 chains, at most 671, all shift correctly | 12 chains, all shift correctly | `make check-scan` |
+| reset | no unknown output after reset | none unknown | none unknown | `make check-reset-x` |
+| clock tree | project targets: `clk` insertion 350 ps, skew 60 ps, SRAM pins within 20 ps of the register mean, clock nets 60 ps at TT, `hclk` skew 31.2 ps | `clk` 267.9 to 306.6 ps at SS, skew 38.7 (SS) and 25.4 (FF); **SRAM pins up to 26.0 ps** (14.4 at FF); slowest net 54.6 ps; `hclk` 23.6 ps | `clk` 379 to 496 ps, skew 116.4; `hclk` 31.2 | `make check-clock-tree` |
+| timing exceptions | only crossings and scan ports | all in the allowed classes | unchanged | `make check-exceptions` |
+| library arcs | none unmatched between corners | none used | none used | `make check-corner-arcs` |
+| routing layers | signals M1 to M7 | M2 to M7, none on M8 or M9 | M2 to M7 | routing |
+| spare cells | for metal-only changes | 864 in 72 groups, fixed, tied and unconnected; **41 of 2,912 pins with fewer than 2 free M2 tracks** | 100 used, 764 left | `make check-spares`, `make check-spare-tracks` |
+
+The release 1.2 column comes from the clean run of 555188f, which signed
+off releases 1.1 and 1.2; the run of a730661 rebuilt both equal to their
+digests and recorded figures.
 
 One `make signoff THREADS=8` of 555188f in a fresh clone with an empty
 build folder built release 1.1 from its own sources, compared it with the
 release 1.1 layer digest, signed it off, applied the release 1.2 ECO stage
 and signed off the result, in 178 minutes; `make handoff` then ran on that
 run's ECO database ([Release 1.2](runs/release_1.2.rst)). Every figure of
-this section and of the release 1.2 column below comes from that run.
+this paragraph and of the release 1.2 column above comes from that run.
 Later commits change only documentation, run records and the picture.
 
 - Release 1.1: **SIGNOFF PASS** (28 checks, `lock` judged), 18 of 18 own
@@ -83,40 +114,12 @@ Later commits change only documentation, run records and the picture.
 - `make handoff` on that run's ECO database passed, the Liberty check at SS
   and FF and each mode's SDC check included (see Hand-off).
 
-| target | limit | release 1.1 (43aa8b7; signed off again by the run of 555188f, recorded figures equal) | release 1.2 (run of 555188f) | from |
-|---|---|---|---|---|
-| throughput | 400 Msym/s (LLR pairs per us) | 400 | 400 | bench `test=workload` |
-| sample-in to LLR-out latency | at most 2,100 cycles | 1,560 (1,559 for odd arrivals), every LLR checked | 1,560, every LLR checked | bench, every run |
-| port outputs against the reference model | bit- and cycle-exact | 12 of 12 runs exact on the RTL, and on the synthesized and final netlists from 3 random starts and all ones | 12 of 12 runs exact on the release 1.2 RTL and cases; on the synthesized and ECO netlists from 3 random starts and all ones; 48 of 48 random-start RTL runs | bench, gatesim, [Bench runs](runs/bench_results.rst) |
-| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | 90% (27 of 30), 100% (20 of 20) | mutants |
-| coverage | 90% lines and branches | 98.7% lines, 96.7% branches | 98.7% lines, 96.8% branches | coverage |
-| core clock setup | 1.25 ns at SS, 5% OCV, 38 ps | +30.3 ps worst (SS) | +29.8 ps worst (SS), on a release 1.1 path; pilot paths over +500 ps | slack, extracted |
-| hold | 0 at every corner | +9.1 ps worst (FF) | +2.4 ps worst (FF), `ahb_hwrite` to `ahb_hrdata[8]` (REVISION term) | slack, extracted |
-| fabric clock and shift mode | 5.0 ns func, 10 ns shift | met (shift setup +642 ps at SS) | met (shift setup +641 ps at SS) | slack |
-| slew, capacitance, port buffers | Liberty and SDC limits | met, worst slew 288 ps of 320; every port buffered | met, worst slew 287.9 ps of 320 (patch nets at most 286.9); worst capacitance 16.6 of 23.0 fF; every port buffered | electrical |
-| clock-pin slew | 60 ps at TT | 46.5 ps | 46.5 ps | clocks |
-| static IR drop | at most 3% per rail | 0.69% (4.8 mV) from the M9 pins | 0.69% (4.8 mV) | ir |
-| DRC, LVS, routing | clean | clean, 0 router violations | clean: 0 router violations, 0 of 69,849 nets open, LVS clean, deck clean on the 76 of 378 windows that it ran | drc, lvs, routing |
-| equivalence, RTL match, crossings | clean | pass | pass, against the resynthesized release 1.2 RTL | equiv, rtl, crossings |
-| power |  | 70.4 mW (48.0 mW SRAMs, estimate; clock 2.9 mW) | 70.2 mW (48.0 mW SRAMs, estimate; clock 2.9 mW) | power |
-| size | about 47,000 cells, 14 macros | 67,281 synthesized at M = 4; 14 macros | 68,263 synthesized (release 1.2 RTL); the release 1.1 cells | size |
-| outline | frozen at RTL freeze, die at most 34,332 um2 | die 414.18 x 82.89 um (34,331 um2); 55.0% placed | unchanged (frozen outline, pins, pin order) | placement, goals, `make check-floorplan` |
-| SLVT share | at most 35% of cells | 21.2% | 21.2% | `make check-slvt` |
-| macros of the new release only | no `fakeram_256x128` | 12 `fakeram_256x64`, 2 `fakeram7_256x32` in the database and in the GDS | unchanged, in the database and in the GDS | `make check-macros-gds` |
-| scan | chains of at most 800 flops | 12 chains, at most 670, all shift correctly | 12 chains, all shift correctly | `make check-scan` |
-| reset | no unknown output after reset | none in 1,600 `clk` and 399 `hclk` samples | none unknown | `make check-reset-x` |
-| clock tree | project limit: register skew 125 ps | `clk` 379 to 496 ps at SS (skew 116.4), 222 to 321 at FF (98.1); `hclk` skew 31.2 at SS; SRAMs within 18 ps of the register mean; clock tree in [Clock tree](runs/clock_tree.rst) | unchanged: `clk` skew 116.4 (SS), 98.1 (FF); `hclk` 31.2 (SS); no clock net touched | `make check-clock-tree` |
-| timing exceptions | only crossings and scan ports | 2,488 endpoints in func, 2,464 in shift, all in the allowed classes | unchanged (2,488 and 2,464 endpoints) | `make check-exceptions` |
-| library arcs | none unmatched between corners | none used | none used | `make check-corner-arcs` |
-| routing layers | signals M1 to M7 | M2 to M7, none on M8 or M9 | M2 to M7; new wiring on M2 to M5, none on M1 | routing |
-| base layers of release 1.2 | the release 1.1 cells in their places | not applicable | 0 cells added, removed, resized or moved; 251 nets rerouted; V5 to M9 unchanged; rebuilt base equal to the release 1.1 digest in all 43 layers | frozen |
-| spare cells | for metal-only changes | 864 in 72 groups, fixed, tied and unconnected | 100 used, 764 left (INVx4 28, NOR2x2 16, OAI21x1 14, AOI21x1 13, AOI22x1 11, NAND2x2 9, OAI22x1 9 used); 88 swept gates tied low | `make check-spares` |
-
 The SRAM views are typical only, so every figure on an SRAM path, SRAM
 power and the drop are estimates. The table of every bench run, on the RTL
 and on both netlists, is in [Bench runs](runs/bench_results.rst).
 
-The cell count is 43% above the requirements' estimate. M is 4, the smallest
+The cell count (68,632 in release 1.3) is 46% above the requirements'
+estimate. M is 4, the smallest
 allowed value; the specification (sections Sizes, Sizing parameter) gives
 the count by unit and the reasons.
 
