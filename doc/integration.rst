@@ -47,6 +47,17 @@ and a REVISION register), so the chip sees the following against release
      - REVISION at 0x3F8 reads 0x00000103 (release 1.2: 0x00000102, release
        1.1: 0, the value of an unmapped word)
 
+The hand-off of the release 1.3 build of 1969d1a passed ``make handoff``:
+the pin and macro tables equal release 1.1's, the Liberty models at SS and
+FF within 1.24 ps of the block's own timing with the chip derates below,
+and each mode's SDC within 0.0009 ps of sign-off's port slacks.
+
+Release 1.2 departs from the interface in one case that release 1.3
+mends: a fabric reset that drops a SNAPSHOT with CLEAR before its copy
+still clears the sticky flags in release 1.2, so software does not see
+them. Release 1.3 clears them only once the copy can be read (interface,
+Snapshot and Resets).
+
 The measured figures below are those of the runs that they name.
 
 .. contents::

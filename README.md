@@ -209,16 +209,17 @@ database into `build/handoff/`: the merged GDS, a LEF abstract, Liberty
 models at SS, TT and FF, the netlist with and without physical cells, the
 SPEF, each mode's SDC, the pin order and the macro placement. The
 integration notes (doc/integration.rst) tell the chip team how to use them.
-None of these files is committed. For release 1.2, `make -j4 handoff` ran
-on the ECO database of the clean run of 555188f (the one signed off above),
-with that run's sign-off parasitics and Liberty copies, and passed: the
-Liberty models at SS and FF against the block's own timing with the chip's
-derates (84 arcs each, worst optimism -1.80 and -1.82 ps, against -5.52 and
--2.65 ps for release 1.1), each mode's SDC at SS and FF read on its own
-without the sign-off tool's files (port slacks within 0.0009 ps of
-sign-off), the LEF (147 signal pins on M4 and M5), and the pin and macro
-tables, which did not change. Each Liberty model is written in a session
-of its own corner, from constraints without the clock port's driving cell.
+None of these files is committed. For release 1.3, `make -j4 handoff` ran
+on the routed ECO database of the build of 1969d1a, with that run's
+sign-off parasitics, and passed: the Liberty models at SS and FF against
+the block's own timing with the chip's derates (84 arcs each, worst
+optimism -1.24 and -1.14 ps, against -1.80 and -1.82 ps for release 1.2),
+each mode's SDC at SS and FF read on its own without the sign-off tool's
+files (port slacks within 0.0009 ps of sign-off), the LEF and GDS checks,
+and the pin and macro tables, equal to release 1.1's (`make handoff-pins`:
+0 differences in 149 LEF pins, 147 pin rows and 14 macros; a pin moved by
+one track fails it). Each Liberty model is written in a session of its own
+corner, from constraints without the clock port's driving cell.
 
 ## Layout of the repository
 
