@@ -127,6 +127,17 @@ most loaded column. The spare tracks were measured on a routed release 1.3
 database for the first time; release 1.1, routed without the reduced
 capacity over the groups, had 205 such pins.
 
+``make -j4 handoff`` then ran on that database and passed::
+
+    handoff-liberty: ss pass, 84 arcs, worst optimism with the chip derates -1.24 ps, worst difference on the model's basis 0.00 ps
+    handoff-liberty: ff pass, 84 arcs, worst optimism with the chip derates -1.14 ps, worst difference on the model's basis 0.00 ps
+    handoff-pins: pass, 0 differences from signoff/release_1.1_pins.txt (149 LEF pins, 147 pin rows, 14 macros)
+    handoff-pins-bad: the moved pin ahb_hwrite failed the comparison
+
+The REVISION term no longer lengthens the ``ahb_hwrite`` arc as in release
+1.2 (section Liberty margin below), and the worst optimism falls from
+-1.80 ps to -1.24 ps at SS.
+
 Clean run of 83e5003
 --------------------
 
@@ -350,6 +361,23 @@ capture, the spread of the release 1.1 tree. Release 1.3, on the routed database
 
 The worst path gains 17.5 ps, and its launch and capture arrivals are 72 ps
 apart against 136 ps in release 1.2.
+
+On the routed ECO database of the build of 1969d1a, with its own SPEF::
+
+    rank     slack    launch   capture  startpoint -> endpoint
+    1         51.3     288.5     241.8  u_backward/u_branch_metric/bank_q$_DFF_P_/QN -> u_backward/u_branch_metric/branch[63]$_DFF_P_/D
+    2         54.4     278.8     239.1  u_forward/surv_state[9]$_SDFF_PN1_/QN -> u_forward/cand_metric_q[86]$_DFF_P_/D
+    3         54.9     288.5     240.7  u_backward/u_branch_metric/bank_q$_DFF_P_/QN -> u_backward/u_branch_metric/branch[61]$_DFF_P_/D
+    4         60.0     278.8     238.8  u_forward/surv_state[9]$_SDFF_PN1_/QN -> u_forward/cand_metric_q[88]$_DFF_P_/D
+    5         61.2     288.5     241.6  u_backward/u_branch_metric/bank_q$_DFF_P_/QN -> u_backward/u_branch_metric/branch[373]$_DFF_P_/D
+    6         61.7     288.5     240.8  u_backward/u_branch_metric/bank_q$_DFF_P_/QN -> u_backward/u_branch_metric/branch[374]$_DFF_P_/D
+    7         63.5     278.8     243.6  u_forward/surv_state[9]$_SDFF_PN1_/QN -> u_forward/cand_metric_q[87]$_DFF_P_/D
+    8         64.3     288.5     242.6  u_backward/u_branch_metric/bank_q$_DFF_P_/QN -> u_backward/u_branch_metric/branch[269]$_DFF_P_/D
+    9         64.8     288.5     241.3  u_backward/u_branch_metric/bank_q$_DFF_P_/QN -> u_backward/u_branch_metric/branch[375]$_DFF_P_/D
+    10        65.0     278.5     229.1  u_forward/surv_state[12]$_SDFF_PN1_/QN -> u_forward/cand_metric_q[118]$_DFF_P_/D
+
+The worst path is +51.3 ps, and its launch and capture arrivals are 47 ps
+apart.
 
 Liberty margin on the ``ahb_hwrite`` setup arc
 ----------------------------------------------
