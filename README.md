@@ -176,14 +176,15 @@ release:
   retry with the wires around the pin cleared; release 1.3 stopped on a new
   pin in each of three such retries, so its ECO stage now routes every
   signal wire again along its guide (1969d1a).
-- The trunk of the `clk` tree has nets up to 178 ps of slew at TT after
-  routing, and no non-default rule. The release 1.3 sources replace the
-  tree (gates at their sinks, buffer sizes by level, double spacing on the
-  trunk); not yet routed to the end.
+- The trunk of the `clk` tree had nets up to 178 ps of slew at TT after
+  routing, and no non-default rule. Release 1.3 replaces the tree (gates at
+  their sinks, buffer sizes by level, double spacing on the trunk, taps
+  split after the leaf split); its slowest clock net is 54.6 ps at TT, but
+  its west SRAM clock pins are 26.0 ps from the register mean (pending).
 - The FF Liberty check passes with 2.6 ps of margin in release 1.1 (1.8 ps
   at SS and FF in release 1.2, on the setup arc of `ahb_hwrite`, traced to
   the longer REVISION path under the chip's fixed `hclk` uncertainty, see
-  [Release 1.3](runs/release_1.3.rst)), and the
+  [Release 1.3](runs/release_1.3.rst); 1.24 ps at SS in release 1.3), and the
   hand-off SDCs were read in OpenROAD only. The models carry no derate, since
   `write_timing_model` leaves it out, so the chip must apply the derates of
   the integration notes.
