@@ -55,9 +55,9 @@ database. Later commits change documents, run records and pictures.
   Its rebuild of releases 1.1 and 1.2 was stopped unfinished; e29988e has
   not changed since the clean run of a730661 rebuilt both equal to their
   layer digests and signed them off again.
-- CI (`.ci/run`, empty HOME) passed on 5b149a8: 7 passed, 0 failed, 34.6
-  minutes beside two builds. Later commits change the ECO stage and the
-  netlist simulation models, which CI does not run, and documents.
+- CI (`.ci/run`, empty HOME) passed on dec7837, after the last change to
+  the build: 7 passed, 0 failed, 31.3 minutes. Later commits change the
+  README only.
 
 | target | limit | release 1.3 (build of 1969d1a) | release 1.2 (run of 555188f) | from |
 |---|---|---|---|---|
@@ -267,8 +267,8 @@ takes the flow through placement with its own checks, runs
 `signoff run --early` on the placed database, checks the floorplan and scan
 targets, and runs the project's own checks (`check-macros`, `check-slvt`,
 `check-scan`, `check-reset-x`, `check-exceptions`, `check-corner-arcs`,
-`check-spares`) on the placed database. It took 34.6 minutes for
-5b149a8, beside two layout builds.
+`check-spares`) on the placed database. It took 31.3 minutes for
+dec7837.
 
 `make signoff` runs two builds side by side. Releases 1.1 and 1.2 are
 rebuilt in a work tree of e29988e by that commit's own `make signoff` at 8
