@@ -52,11 +52,8 @@ the pin and macro tables equal release 1.1's, the Liberty models at SS and
 FF within 1.24 ps of the block's own timing with the chip derates below,
 and each mode's SDC within 0.0009 ps of sign-off's port slacks.
 
-Release 1.2 departs from the interface in one case that release 1.3
-mends: a fabric reset that drops a SNAPSHOT with CLEAR before its copy
-still clears the sticky flags in release 1.2, so software does not see
-them. Release 1.3 clears them only once the copy can be read (interface,
-Snapshot and Resets).
+Release 1.3 and release 1.2 differ in function only where the interface
+says so (Samples and LLRs: the snapshot clear at a fabric reset).
 
 The measured figures below are those of the runs that they name.
 

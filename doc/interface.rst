@@ -135,7 +135,10 @@ and a frame start may fall at any point of the detector's windows.
 Release 1.2 is a metal-only ECO of release 1.1 that changes these words and
 adds the REVISION register. Its ports and its other registers are those of
 release 1.1, the ID register included. Release 1.3 has the function of release
-1.2 and differs only in the REVISION value.
+1.2 apart from the REVISION value and the snapshot clear at a fabric reset: a
+fabric reset that drops a SNAPSHOT with CLEAR leaves the sticky flags set in
+release 1.3 (Snapshot), while release 1.2 clears them at the capture, so that
+the next snapshot does not report them.
 
 
 Register map
@@ -356,9 +359,10 @@ Resets
        and MODIFIED is 1. The core keeps running on the configuration it has,
        including a load that it had already started. A load slot that
        starts between the ``hclk`` edge before the first edge of the reset
-       and four core cycles after that edge may or may not take a pending
-       apply. A later one does not. A pending apply or snapshot is dropped,
-       and the reset discards a snapshot that software has not read. A
+       and four core cycles after the first edge of the reset may or may not
+       take a pending apply. A later one does not. A pending apply or
+       snapshot is dropped, and the reset discards a snapshot that software
+       has not read. A
        transfer whose data phase ends at the first edge of the reset has no
        effect.
    * - both

@@ -41,8 +41,8 @@ Releases
        cycle earlier, REVISION register at 0x3F8 reading 0x00000102
    * - 1.3
      - base-layer respin
-     - the function of 1.2 in the sources, REVISION from revision cells,
-       reading 0x00000103
+     - the function of 1.2 in the sources with the snapshot clear rule of
+       Handshakes, REVISION from revision cells, reading 0x00000103
 
 The ports, the latency and every register other than REVISION are the same
 in all three releases.
