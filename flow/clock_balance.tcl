@@ -381,10 +381,15 @@ proc late_arrivals {sinks} {
 # LEAF BALANCE
 # The tree builder balances the gated branches against the free ones only
 # coarsely. A leaf whose earliest sink lies more than its clock's window
-# below the latest sink of that clock gets a delay buffer in front of its
-# driver, one round at a time, while the shortfall is more than half a
+# below the latest register of that clock gets a delay buffer in front of
+# its driver, one round at a time, while the shortfall is more than half a
 # buffer's delay. hclk has the smaller window, because routing added 13 ps
-# to its estimated spread and its limit is 31.2 ps.
+# to its estimated spread and its limit is 31.2 ps. An SRAM gate is held
+# to the mean of the registers instead, since the SRAM clock pins are
+# judged against that mean; the SRAM taps of the trunk reach it early.
+proc sram_pin {iterm} {
+    return [[[$iterm getInst] getMaster] isBlock]
+}
 set_propagated_clock [all_clocks]
 set sinks [clock_sinks]
 set buffer_delay $::env(FTNR_DELAY_BUFFER_PS)
@@ -395,18 +400,30 @@ for {set round 1} {$round <= 8} {incr round} {
     sta::worst_slack_cmd max
     set arrivals [late_arrivals $sinks]
     set latest [dict create]
-    dict for {name info} $arrivals {
-        lassign $info clock arrival
+    set total [dict create]
+    set count [dict create]
+    foreach iterm $sinks {
+        if {[sram_pin $iterm]} continue
+        lassign [dict get $arrivals [pin_name $iterm]] clock arrival
         if {![dict exists $latest $clock] || $arrival > [dict get $latest $clock]} { dict set latest $clock $arrival }
+        dict incr count $clock
+        if {![dict exists $total $clock]} { dict set total $clock 0.0 }
+        dict set total $clock [expr {[dict get $total $clock] + $arrival}]
     }
     set round_inserted 0
     dict for {name pins} [leaf_drivers $sinks] {
         set earliest ""
+        set srams 0
         foreach iterm $pins {
             lassign [dict get $arrivals [pin_name $iterm]] clock arrival
             if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
+            incr srams [sram_pin $iterm]
         }
-        set shortfall [expr {[dict get $latest $clock] - [dict get $balance_window $clock] - $earliest}]
+        if {$srams} {
+            set shortfall [expr {[dict get $total $clock] / [dict get $count $clock] - $earliest}]
+        } else {
+            set shortfall [expr {[dict get $latest $clock] - [dict get $balance_window $clock] - $earliest}]
+        }
         if {$shortfall <= $buffer_delay / 2} continue
         set driver [$block findInst $name]
         if {![sinks_only [output_iterm $driver]]} {
@@ -422,8 +439,8 @@ for {set round 1} {$round <= 8} {incr round} {
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name clock_delay_$inserted -net_name clock_delay_net_$inserted
     }
-    puts [format "clock balance round %d: latest %.1f ps on clk, %.1f ps on hclk, %d delay buffers" $round \
-        [dict get $latest clk] [dict get $latest hclk] $round_inserted]
+    puts [format "clock balance round %d: latest register %.1f ps on clk, %.1f ps on hclk, clk register mean %.1f ps, %d delay buffers" \
+        $round [dict get $latest clk] [dict get $latest hclk] [expr {[dict get $total clk] / [dict get $count clk]}] $round_inserted]
     if {$round == 1} {
         # the five latest sinks
         set order [lsort -real -decreasing -stride 2 -index {1 1} $arrivals]

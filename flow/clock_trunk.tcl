@@ -69,6 +69,19 @@ foreach group [sink_groups $ungated $leaf_limit $leaf_span] {
     lappend tops [$buffer findITerm A]
 }
 
+# The clock pins of the SRAM gates, which drive a macro's clock pin
+proc sram_gate_pin {iterm} {
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} { return 0 }
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+            if {[[[$load getInst] getMaster] isBlock]} { return 1 }
+        }
+    }
+    return 0
+}
+
 # TAPS AND H-TREE
 # The core is cut into eight slices along the strip. The sinks of a slice
 # are split into taps of at most FTNR_TAP_SINKS, at least two, each at the
@@ -76,24 +89,43 @@ foreach group [sink_groups $ungated $leaf_limit $leaf_span] {
 # taps, and the slices join in a binary tree whose buffers stand at the
 # midpoints between their children along the strip, so that every branch
 # from the root to a tap has the same length of trunk along x.
+# The SRAM gates of a slice get taps of their own, one for each pair of
+# neighbouring gates. A gate and its 25 fF macro pin take about 20 ps more
+# than a register gate or leaf buffer and its registers, so the SRAM gates
+# must be reached earlier than the others, and a lightly loaded tap is
+# faster than a shared one. The leaf balance then delays each SRAM gate
+# to the register mean (flow/clock_balance.tcl).
 set core [$block getCoreArea]
 set x0 [$core xMin]
 set width [expr {double([$core xMax] - $x0)}]
 set columns {}
 set taps 0
+set sram_taps 0
 for {set slice 0} {$slice < 8} {incr slice} {
     set low [expr {$x0 + $slice * $width / 8}]
     set high [expr {$x0 + ($slice + 1) * $width / 8}]
     set members {}
+    set sram_members {}
     foreach iterm $tops {
         set x [lindex [sink_centre [list $iterm]] 0]
-        if {$x >= $low && ($x < $high || $slice == 7)} { lappend members $iterm }
+        if {$x >= $low && ($x < $high || $slice == 7)} {
+            if {[sram_gate_pin $iterm]} {
+                lappend sram_members $iterm
+            } else {
+                lappend members $iterm
+            }
+        }
     }
     set count [expr {max(2, int(ceil([llength $members] / double($tap_limit))))}]
+    set groups [split_count $members $count]
+    if {[llength $sram_members]} {
+        set groups [concat $groups [split_count $sram_members [expr {int(ceil([llength $sram_members] / 2.0))}]]]
+    }
     set slice_taps {}
-    foreach group [split_count $members $count] {
+    foreach group $groups {
         if {[llength $group] == 0} continue
         incr taps
+        if {[sram_gate_pin [lindex $group 0]]} { incr sram_taps }
         lassign [sink_centre $group] x y
         set tap [clock_buffer $tap_master clkbuf_tap_$taps $x $y]
         drive $tap $group
@@ -133,7 +165,7 @@ foreach branch $level {
 }
 drive $root [lmap feed $feeds { $feed findITerm A }]
 [$root findITerm A] connect $port_net
-puts "clock trunk: $leaves leaf buffers, $taps taps in 8 slices, [llength $tops] trunk sinks"
+puts "clock trunk: $leaves leaf buffers, $taps taps in 8 slices ($sram_taps for SRAM gates), [llength $tops] trunk sinks"
 
 # TRUNK RULE
 # The trunk nets, root to column, and the tap nets get double spacing. The
