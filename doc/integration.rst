@@ -12,8 +12,8 @@ does at its ports is in the interface document, and its inside in the
 specification.
 
 Measured figures come from the routed ECO database of the release 1.3
-build of 1969d1a (``make eco``, then ``signoff run`` with SIGNOFF PASS and
-the project's own checks on that database). They stand only in the tables
+build of c82b453 (``make signoff``: the flow, ``signoff run`` with SIGNOFF
+PASS and the project's own checks on that database). They stand only in the tables
 and paragraphs that name that run, so that a later run can replace them in
 place.
 
@@ -47,9 +47,9 @@ and a REVISION register), so the chip sees the following against release
      - REVISION at 0x3F8 reads 0x00000103 (release 1.2: 0x00000102, release
        1.1: 0, the value of an unmapped word)
 
-The hand-off of the release 1.3 build of 1969d1a passed ``make handoff``:
+The hand-off of the release 1.3 build of c82b453 passed ``make handoff``:
 the pin and macro tables equal release 1.1's, the Liberty models at SS and
-FF within 1.24 ps of the block's own timing with the chip derates below,
+FF within 1.35 ps of the block's own timing with the chip derates below,
 and each mode's SDC within 0.0009 ps of sign-off's port slacks.
 
 Release 1.3 and release 1.2 differ in function only where the interface
@@ -204,7 +204,7 @@ unrelated sources. Each clock drives a balanced tree of its own inside the
 block, with the SRAM clock pins balanced with the registers. The chip treats the ``clk`` and ``hclk`` pins of each instance
 as sinks with the insertion delay below.
 
-.. list-table:: Clock arrival, ``make check-clock-tree`` and the sign-off run of the release 1.3 build of 1969d1a (ps)
+.. list-table:: Clock arrival, ``make check-clock-tree`` and the sign-off run of the release 1.3 build of c82b453 (ps)
    :header-rows: 1
    :widths: 32 10 10 10 10 10 18
 
@@ -217,59 +217,59 @@ as sinks with the insertion delay below.
      - from
    * - ``clk``, 6,706 registers
      - SS
-     - 267.9
-     - 290.5
-     - 306.6
-     - 38.7
+     - 269.4
+     - 290.4
+     - 317.3
+     - 47.9
      - check-clock-tree
    * - ``clk``, 6,706 registers
      - FF
-     - 173.5
-     - 185.2
-     - 198.9
-     - 25.4
+     - 170.3
+     - 186.2
+     - 205.3
+     - 35.0
      - check-clock-tree
    * - ``clk``, 14 SRAMs
      - SS
-     - 274.4
-     - 292.1
-     - 316.5
-     - 42.2
+     - 288.7
+     - 298.6
+     - 306.3
+     - 17.7
      - check-clock-tree
    * - ``clk``, 14 SRAMs
      - FF
-     - 170.8
+     - 182.0
+     - 187.4
+     - 195.1
+     - 13.1
+     - check-clock-tree
+   * - ``hclk``, 1,037 registers
+     - SS
      - 182.8
-     - 198.8
-     - 28.0
-     - check-clock-tree
-   * - ``hclk``, 1,037 registers
-     - SS
-     - 181.1
-     - 189.7
-     - 204.7
-     - 23.6
+     - 191.7
+     - 206.6
+     - 23.8
      - check-clock-tree
    * - ``hclk``, 1,037 registers
      - FF
-     - 100.1
-     - 105.2
-     - 112.9
-     - 12.9
+     - 100.5
+     - 106.2
+     - 114.2
+     - 13.6
      - check-clock-tree
    * - ``clk``, budget reference
      - SS / FF
      -
-     - 268.6 / 172.0
+     - 268.4 / 172.9
      -
-     - 6.1 / 6.0
+     - 18.1 / 13.9
      - sign-off
    * - ``hclk``, budget reference
      - SS / FF
      -
-     - 174.6 / 97.5
+     - 176.5 / 98.4
      -
-     - 14.2 / 7.4
+     - 14.1 / 7.7
      - sign-off
 
 The check-clock-tree rows are the late arrival of the rising edge at the
@@ -284,10 +284,8 @@ largest distance of a port register from the mean (70 port registers on
 ``clk``, 1,029 on ``hclk``), which the sign-off holds to 62.5 ps on ``clk``
 and 250 ps on ``hclk`` in the functional mode.
 
-The SRAM clock pins of the two west window pairs arrive up to 26.0 ps after
-the register mean at SS, more than the block's own 20 ps target, so their
-hold and setup margins against the registers are those that sign-off
-measured with this spread.
+The SRAM clock pins arrive within 15.9 ps of the register mean at SS and
+8.9 ps at FF, inside the block's own 20 ps target.
 
 
 Resets
@@ -464,7 +462,7 @@ What the chip must do:
   the specification's 3% per rail. The drops add, so the chip's share is
   the 3% less the block's own drop below.
 
-.. list-table:: Static IR drop, sign-off run of the release 1.3 build of 1969d1a
+.. list-table:: Static IR drop, sign-off run of the release 1.3 build of c82b453
    :header-rows: 1
    :widths: 12 22 36 30
 
@@ -473,7 +471,7 @@ What the chip must do:
      - worst point
      - left for the chip
    * - ``VDD``
-     - 0.646% (4.52 mV)
+     - 0.647% (4.53 mV)
      - ``u_llr1/u_macro`` at (409.43, 21.74) um
      - 2.35%
    * - ``VSS``
@@ -519,9 +517,9 @@ tester gets half of each shift cycle at the ports (section Port budgets).
 of the first shift edge. In functional operation it is held at 0.
 
 The chain lengths below are from the routed ECO database of the release
-1.3 build of 1969d1a.
+1.3 build of c82b453.
 
-.. list-table:: Scan chains, ``make check-scan`` on the routed ECO database of the release 1.3 build of 1969d1a
+.. list-table:: Scan chains, ``make check-scan`` on the routed ECO database of the release 1.3 build of c82b453
    :header-rows: 1
    :widths: 30 12 12 46
 
@@ -580,22 +578,22 @@ and Resets.
 Power
 -----
 
-.. list-table:: Power of one instance at the testbench workload, sign-off run of the release 1.3 build of 1969d1a
+.. list-table:: Power of one instance at the testbench workload, sign-off run of the release 1.3 build of c82b453
    :header-rows: 1
    :widths: 50 50
 
    * - part
      - power (mW)
    * - total
-     - 70.13
+     - 70.16
    * - 14 SRAMs (estimate)
      - 48.00
    * - clock tree
-     - 2.90
+     - 2.87
    * - sequential cells
      - 4.89
    * - combinational cells
-     - 14.34
+     - 14.41
    * - leakage, included above
      - 1.99
    * - four instances at the same workload
@@ -627,8 +625,8 @@ therefore rest on a model and not on the memory release:
   of the macro placement table, so the release's cell of that name takes
   its place when merged.
 - DRC and LVS of the block. In the sign-off run of the release 1.3 build
-  of 1969d1a the SRAMs were black boxes taken as their LEF pins. The DRC
-  deck ran on 76 of the die's 378 windows and reported 44,080 markers, all
+  of c82b453 the SRAMs were black boxes taken as their LEF pins. The DRC
+  deck ran on 76 of the die's 378 windows and reported 44,433 markers, all
   in 17 rules that stock ASAP7 blocks break too, and none in any other
   rule. ASAP7 has no LVS deck, so
   the metal and vias of the GDS were traced to the cells' pins and no

@@ -1101,11 +1101,16 @@ nets of ``BUFx12`` reached 178 ps of slew at TT. The plan for release 1.3:
 - Gates and leaf buffers are the sinks of an H-tree. The core is cut into
   eight slices along x. The sinks of a slice go to taps of at most 12
   sinks, at least two taps a slice, each tap at the centre of its sinks. A
-  column buffer at the centre of the slice drives its taps. Slices join in
-  pairs through slice buffers and branch buffers at the midpoints between
-  their children, and the two branch buffers are fed from the root under
-  the pin through a feed buffer halfway, so that no trunk net is longer
-  than about 70 um and every path has the same trunk length along x.
+  column buffer at the centre of the slice drives its taps. The SRAM gates
+  of a slice are left out of those taps and get taps of their own, one for
+  each pair of neighbouring gates, because a gate and its 25 fF macro pin
+  take about 20 ps more at SS than a register gate and its registers, and a
+  shared tap reached the SRAM pins up to 26 ps after the register mean.
+  Slices join in pairs through slice buffers and branch buffers at the
+  midpoints between their children, and the two branch buffers are fed
+  from the root under the pin through a feed buffer halfway, so that no
+  trunk net is longer than about 70 um and every path has the same trunk
+  length along x.
 - Buffer sizes fall with the level: ``BUFx24`` for root, feed and branch,
   ``BUFx16f`` for slice and column, ``BUFx12f`` for taps.
 - The trunk nets, root to column, and the tap nets carry a non-default
@@ -1122,9 +1127,11 @@ nets of ``BUFx12`` reached 178 ps of slew at TT. The plan for release 1.3:
   A tap over 12 loads is split the same way, its copy fed from the same
   column and given the taps' rule, and every tap then moves to the centre
   of its loads. A column that drives more than 10 taps takes ``BUFx24``.
-- A leaf whose earliest sink is more than 30 ps before the latest sink of
-  its clock (15 ps for ``hclk``) gets ``BUFx2_ASAP7_75t_L`` delay buffers
-  (about 15 ps each at SS) in front of its driver. No dummy loads are used.
+- A leaf whose earliest sink is more than 30 ps before the latest register
+  of its clock (15 ps for ``hclk``) gets ``BUFx2_ASAP7_75t_L`` delay buffers
+  (about 15 ps each at SS) in front of its driver, and an SRAM gate gets
+  them while its pin is more than half a buffer before the mean of the
+  ``clk`` registers. No dummy loads are used.
   The ``hclk`` window is the smaller one, because routing added 13 ps to
   the estimated ``hclk`` spread of release 1.3 (30.2 ps to 43.4 ps) and its
   limit is 31.2 ps.

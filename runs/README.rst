@@ -293,7 +293,18 @@ so every figure on a macro path is an estimate.
      - +8.8
      - 0
      - 0
-     - 18,528
+     - 18,588
+   * - `Release 1.3 <release_1.3.rst>`_ (c82b453, ``make signoff`` from the
+       placement of the build of 1969d1a)
+     - routed ECO database, SIGNOFF PASS; releases 1.1 and 1.2 rebuilt
+       equal to their digests and signed off; own checks 19 of 20 (spare
+       tracks pending)
+     - 0 (+52.9)
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 18,593
 
 Area is cell and macro area as placed (the first row is the synthesized
 netlist before scan). Hold is the worst hold slack before the clock tree,

@@ -304,11 +304,11 @@ On the routed databases before the ECO stage, with the flow's SPEF:
      - 31.2
 
 Both misses are closed there, and the SRAM offset is now over its limit.
-The SRAM gates of windows 0 and 1 at the west end reach their clock pins
-at 243 to 253 ps at SS, against 217 to 233 ps for the others, because
-their taps hang on ``clkbuf_column_0`` with 16 taps, and the balance does
-not hold an SRAM to the register mean. The latest SRAM (``u_win0_q``,
-314.3 ps) is the latest ``clk`` sink of the block.
+The SRAM gates of windows 0 and 1 reach their clock pins at 243 to 253 ps
+at SS, against 217 to 233 ps for the others, and the balance does not hold
+an SRAM to the register mean. The latest SRAM (``u_win0_q``, 314.3 ps) is
+the latest ``clk`` sink of the block. The cause is in the section SRAM
+taps below.
 
 On the routed ECO database of the build of 1969d1a, with its own SPEF
 (``make final-checks``), the figures hardly move: ``clk`` registers at
@@ -316,10 +316,118 @@ On the routed ECO database of the build of 1969d1a, with its own SPEF
 up to 26.0 ps from the register mean at SS (14.4 ps at FF), slowest clock
 net 54.6 ps at TT (``clkbuf_column_0_net``), ``hclk`` skew 23.6 ps at SS,
 17 of 17 trunk nets with their rule, 373 ``clk`` buffers, 414 gates and
-no dummy load. The SRAM offset stands as a pending row. The picture
-(``runs/clock_tree_1.3.png``) shows that tree by level over the placement.
+no dummy load.
+
+SRAM taps
+---------
+
+The first reading of the SRAM offset, that the gates of windows 0 and 1
+hang on taps of the most loaded column (``clkbuf_column_0``, 16 taps), was
+wrong. In the level table of the
+ECO database of 1969d1a (``make clock-tree-picture``), the gates of
+``u_win0_i`` and ``u_win0_q`` hang on ``clkbuf_tap_20`` below
+``clkbuf_column_2``, not on ``clkbuf_column_0``, and that tap's input is
+reached at 213.0 ps at SS, in the middle of the 190.7 to 222.8 ps of all
+taps. Two things set the SRAM pins apart:
+
+- An SRAM gate and its 25 fF macro pin take 57 to 61 ps at SS from the
+  gate's clock pin, against about 38 ps for a register gate or leaf buffer
+  and its registers. On a tap shared with register gates, an SRAM pin is
+  about 20 ps later than the registers of that tap.
+- The leaf balance delays leaves to within 30 ps of the latest sink of
+  ``clk``, and the latest sink was an SRAM (``u_win0_q``, 316.5 ps). The
+  early SRAMs (``u_llr0``, 274.4 ps) were inside that window and got no
+  delay, so the 14 SRAM pins spread over 42.2 ps, more than the 40 ps that
+  a 20 ps offset either side of the register mean allows.
+
+Two changes follow (c82b453). The trunk gives the SRAM gates of each slice
+taps of their own, one for each pair of neighbouring gates, fed from the
+column like the other taps, so that every SRAM pin stays 7 cells below the
+``clk`` pin and the SRAM taps, lightly loaded, are faster. The leaf balance
+takes the window from the latest register, not the latest sink, and
+delays an SRAM gate while its pin is more than half a delay buffer before
+the mean of the ``clk`` registers. On the placement of the build of
+1969d1a (same placement in both columns), the tree stage's estimate
+(``make check-clock-tree`` with no SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (tree stage estimate)
+     - 1969d1a
+     - c82b453
+   * - taps (of them for SRAM gates)
+     - 48 (0)
+     - 53 (7)
+   * - delay buffers of the balance
+     - 195
+     - 128
+   * - ``clk`` registers at SS, min / mean / max (ps)
+     - 308.4 / 325.0 / 341.6
+     - 306.5 / 324.5 / 342.5
+   * - SRAM pins at SS, min / max (ps)
+     - 310.4 / 347.2
+     - 324.2 / 337.9
+   * - SRAM pins from the register mean at SS / FF (ps)
+     - 22.2 / 14.2
+     - 13.4 / 4.7
+   * - ``clk`` register skew at SS / FF (ps)
+     - 33.2 / 27.4
+     - 35.9 / 29.3
+   * - hold buffers of the repair after the tree
+     - 648
+     - 734
+
+On the routed ECO databases of both builds, each with its own SPEF
+(``make check-clock-tree``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1969d1a, ECO
+     - c82b453, ECO
+     - limit
+   * - ``clk`` registers at SS, min / mean / max (ps)
+     - 267.9 / 290.5 / 306.6
+     - 269.4 / 290.4 / 317.3
+     - 350
+   * - SRAM pins at SS, min / max (ps)
+     - 274.4 / 316.5
+     - 288.7 / 306.3
+     -
+   * - SRAM pins from the register mean at SS / FF (ps)
+     - 26.0 / 14.4
+     - 15.9 / 8.9
+     - 20
+   * - ``clk`` register skew at SS / FF (ps)
+     - 38.7 / 25.4
+     - 47.9 / 35.0
+     - 60
+   * - slowest clock net at TT (ps)
+     - 54.6 (``clkbuf_column_0_net``)
+     - 57.2 (``clkbuf_column_2_net``)
+     - 60
+   * - ``hclk`` register skew at SS / FF (ps)
+     - 23.6 / 12.9
+     - 23.8 / 13.6
+     - 31.2
+   * - ``clk`` buffers
+     - 373
+     - 313
+     -
+
+Every limit is met on the ECO database of c82b453. The SRAM spread at SS
+fell from 42.2 to 17.7 ps. The register skew rose by 9.2 ps, the latest
+register moving from 306.6 to 317.3 ps, and the slowest clock net is now
+the column that feeds the ``u_win0`` SRAM tap; neither rise was traced
+further. The picture (``runs/clock_tree_1.3.png``) shows the tree of
+c82b453 by level over the placement; the SRAM gates (level 7, along the
+top of the SRAM row) hang on taps of their own.
 
 .. image:: clock_tree_1.3.png
+
+The full record of the build is in `Release 1.3 <release_1.3.rst>`_.
 
 Not done
 --------

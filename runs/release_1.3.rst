@@ -17,10 +17,152 @@ the fabric running, so a fabric reset no longer loses them (design review
 rows K1 to K3, bench case ``snapshot_clear_reset``).
 
 Release 1.3 gives **SIGNOFF PASS** on the routed ECO database of the build
-of 1969d1a below. Two of the project's own targets are missed there (SRAM
-clock offset, free tracks at spare pins), so it is not signed off under
-the project's rule. The last builds are below, newest first, and the
-earlier routes of this release after them.
+of c82b453 below, which also meets the SRAM clock offset that the build of
+1969d1a missed. One of the project's own targets is still missed there
+(free tracks at spare pins), so it is not signed off under the project's
+rule. The last builds are below, newest first, and the earlier routes of
+this release after them.
+
+Build of c82b453
+----------------
+
+c82b453 gives the SRAM gates taps of their own and holds each SRAM pin to
+the ``clk`` register mean (`Clock tree <clock_tree.rst>`_, section SRAM
+taps). Its stages up to placement read the same files as those of
+1969d1a, so this build did not start from an empty build folder: a work
+tree of c82b453 was given the results of synthesis, floorplan and
+placement of the build of 1969d1a, the stage hashes were computed again
+from c82b453's files and came out equal, and the tree stage ran on its
+own from that placement (3.0 minutes). ``make signoff`` then ran from the
+repair after the tree, with the rebuild of releases 1.1 and 1.2 beside it
+at 8 threads. The tree stage::
+
+    clock trunk: 131 leaf buffers, 53 taps in 8 slices (7 for SRAM gates), 525 trunk sinks
+    clock slew: 33 leaves split against 35 ps at TT
+    clock taps: 17 taps split against 12 sinks, 2 columns upsized
+    clock balance: 128 delay buffers, 0 mixed drivers left alone
+
+The repair after the tree inserted 734 hold buffers (648 in the build of
+1969d1a). Global routing ended with no overflow (M2 42.1%, M3 32.8%),
+setup +60.7 ps at SS and hold +15.0 ps at FF on its estimate. The detailed
+router took 26,285 violations to 4,552, 3,262, 69, 13, 13 and 0 in 45.8
+minutes. On the routed database with the flow's SPEF, the SRAM pins were
+within 15.8 ps of the register mean at SS. The ECO stage added 21 slew
+buffers and 1 hold buffer, took every signal wire off and routed it again
+(27,087 violations to 0 in 58.5 minutes)::
+
+    new cells 22, resized or moved cells 0, listed pins 0, wires removed 68527
+    router violations 0
+    slow  setup worst slack      52.9 ps
+    fast  hold  worst slack      10.5 ps
+
+Sign-off on that database (``signoff run --record -j 6``)::
+
+    PASS  routing      6 of 6 items passed, 831 s
+    PASS  gatesim      24 of 24 items passed, 973 s
+    PASS  drc          3 of 3 items passed, 1197 s
+    PASS  mutants      2 of 2 items passed, 1215 s
+    SIGNOFF PASS ftnr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - release 1.3 (1969d1a)
+     - release 1.3 (c82b453)
+   * - setup, worst over modes and corners (ps)
+     - +51.3
+     - +52.9 (SS, ``u_forward/surv_state[12]`` to ``cand_metric_q[118]``)
+   * - hold, worst (ps)
+     - +8.8
+     - +10.5 (FF, ``u_combiner/word[2]`` to ``u_llr0`` ``wd_in[2]``)
+   * - clock-pin slew at TT (ps)
+     - 41.1
+     - 40.8
+   * - ``clk`` port registers from the mean at SS (ps)
+     - 6.1 of 62.5
+     - 18.1 of 62.5
+   * - power at TT (mW)
+     - 70.1 (clock 2.9)
+     - 70.2 (clock 2.87)
+   * - IR drop, worst rail
+     - 0.69% (``VSS``, 4.81 mV)
+     - 0.69% (``VSS``, 4.81 mV)
+   * - synthesized cells
+     - 68,632
+     - 68,632
+   * - cell area placed (um2)
+     - 9,399.0
+     - 9,404.1
+   * - signal wire (um)
+     - 569,506
+     - 573,735
+   * - DRC markers in the 17 rules that stock blocks break (not judged)
+     - 44,080
+     - 44,433
+
+The own checks on the same database (``make final-checks``)::
+
+    final checks: 18 passed, 2 failed
+
+``check-spares`` failed because the build folder lacked the placement's
+spare table (``3_place_spares.txt``): only the stage results had been
+copied, not the stage reports. With the placement reports of the build of
+1969d1a copied in, it passed on the same database (864 spares in 72
+groups, fixed, the others tied low and unconnected); its bad inputs had
+passed in the run. ``check-spare-tracks`` fails as before, and stays a
+pending row::
+
+    check-spare-tracks: FAIL, 40 pins below 2 free M2 tracks: spare_10_0_aoi22/A1 spare_11_1_aoi21/A2 ...
+
+One of the 40, the output ``spare_12_1_oai22/Y``, has no free track. The
+clock tree meets every limit of ``make check-clock-tree``::
+
+    clk register skew at SS                          47.9 ps  limit   60.0 ps  pass
+    hclk register skew at SS                         23.8 ps  limit   31.2 ps  pass
+    clk SRAM pins from the register mean at SS       15.9 ps  limit   20.0 ps  pass
+    clk register skew at FF                          35.0 ps  limit   60.0 ps  pass
+    hclk register skew at FF                         13.6 ps  limit   31.2 ps  pass
+    clk SRAM pins from the register mean at FF        8.9 ps  limit   20.0 ps  pass
+    clk register insertion at SS                    317.3 ps  limit  350.0 ps  pass
+    slowest clock net at TT: clkbuf_column_2_net, 57.2 ps at TT, 64.0 ps at SS, of 879 tree nets
+
+The ``clk`` registers span 269.4 to 317.3 ps at SS, against 267.9 to
+306.6 ps in the build of 1969d1a: the register skew rose from 38.7 to
+47.9 ps, and the slowest clock net is now the column that feeds the
+``u_win0`` SRAM tap (57.2 ps, 2.8 ps under the limit). Both are inside
+their limits; neither was traced further.
+
+The rebuild of releases 1.1 and 1.2 in the same run (``make releases``,
+from e29988e at 8 threads; 144 minutes from synthesis to the release 1.2
+GDS, 178 minutes to its end)::
+
+    release-tools: the tools and platform are those of the digests
+    layer-digest: all 43 layers equal to signoff/release_1.1_layers.txt (62.0 s)
+    SIGNOFF PASS ftnr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    final checks: 18 passed, 0 failed
+    SIGNOFF PASS ftnr-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+    final checks: 18 passed, 0 failed
+    layer-digest: all 43 layers equal to signoff/release_1.2_layers.txt (54.4 s)
+    release-record: the figures recorded for releases 1.1 and 1.2 equal the committed ones
+
+Each of those checks also failed on its bad input in the same run.
+
+``make -j2 handoff`` then ran on the release 1.3 database and passed::
+
+    handoff-liberty: ss pass, 84 arcs, worst optimism with the chip derates -1.35 ps, worst difference on the model's basis 0.01 ps
+    handoff-liberty: ff pass, 84 arcs, worst optimism with the chip derates -1.13 ps, worst difference on the model's basis 0.00 ps
+    250 port slacks compared, worst difference 0.0009 ps (tolerance 0.01 ps); 222 port slacks of the sign-off run compared; constraints other than port delays identical: yes
+    handoff-sdc: ftnr_shift_ff.sdc pass
+    handoff-pins: pass, 0 differences from signoff/release_1.1_pins.txt (149 LEF pins, 147 pin rows, 14 macros)
+    handoff-pins-bad: the moved pin ahb_hwrite failed the comparison
+
+The other three SDCs (``func`` at SS and FF, ``shift`` at SS) passed the
+same way, within 0.0002 to 0.0009 ps.
+
+Stage times in minutes: clock tree 3.0 (before ``make signoff``), repair
+after the tree 2.0, global route 5.5, detailed route 45.8, final 2.1, ECO
+58.5, ECO GDS 0.4.
 
 Build of a6b2235 and 1969d1a
 ----------------------------
@@ -121,9 +263,9 @@ The other two failures stand as pending rows::
     clk SRAM pins from the register mean at SS       26.0 ps  limit   20.0 ps  FAIL
     check-spare-tracks: FAIL, 41 pins below 2 free M2 tracks: spare_10_0_aoi22/A1 ...
 
-The SRAM offset is a cost of the tap change (`Clock tree
-<clock_tree.rst>`_): the gates of windows 0 and 1 hang on the taps of the
-most loaded column. The spare tracks were measured on a routed release 1.3
+The SRAM offset was first put down to the tap change, with the gates of
+windows 0 and 1 on the taps of the most loaded column; that reading was
+wrong (`Clock tree <clock_tree.rst>`_, section SRAM taps). The spare tracks were measured on a routed release 1.3
 database for the first time; release 1.1, routed without the reduced
 capacity over the groups, had 205 such pins.
 
@@ -379,6 +521,25 @@ On the routed ECO database of the build of 1969d1a, with its own SPEF::
 The worst path is +51.3 ps, and its launch and capture arrivals are 47 ps
 apart.
 
+On the routed ECO database of the build of c82b453, with its own SPEF
+(the rebuilt release 1.2 of the same run gave the release 1.2 table above
+again, path for path)::
+
+    rank     slack    launch   capture  startpoint -> endpoint
+    1         52.9     284.8     231.9  u_forward/surv_state[12]$_SDFF_PN1_/QN -> u_forward/cand_metric_q[118]$_DFF_P_/D
+    2         53.1     287.0     238.9  u_backward/u_branch_metric/branch_first$_SDFF_PN0_/QN -> u_backward/cand_metric_q[87]$_DFF_P_/D
+    3         56.1     285.1     243.9  u_forward/surv_state[9]$_SDFF_PN1_/QN -> u_forward/cand_metric_q[86]$_DFF_P_/D
+    4         56.7     287.0     239.4  u_backward/u_branch_metric/branch_first$_SDFF_PN0_/QN -> u_backward/cand_metric_q[85]$_DFF_P_/D
+    5         57.4     287.0     240.4  u_backward/u_branch_metric/branch_first$_SDFF_PN0_/QN -> u_backward/cand_metric_q[86]$_DFF_P_/D
+    6         58.2     287.0     240.1  u_backward/u_branch_metric/branch_first$_SDFF_PN0_/QN -> u_backward/cand_metric_q[42]$_DFF_P_/D
+    7         61.2     285.1     245.8  u_forward/surv_state[9]$_SDFF_PN1_/QN -> u_forward/cand_metric_q[87]$_DFF_P_/D
+    8         61.4     285.1     243.4  u_forward/surv_state[9]$_SDFF_PN1_/QN -> u_forward/cand_metric_q[88]$_DFF_P_/D
+    9         65.2     287.0     238.8  u_backward/u_branch_metric/branch_first$_SDFF_PN0_/QN -> u_backward/cand_metric_q[88]$_DFF_P_/D
+    10        67.0     287.0     240.8  u_backward/u_branch_metric/branch_first$_SDFF_PN0_/QN -> u_backward/cand_metric_q[84]$_DFF_P_/D
+
+The worst path is +52.9 ps, and its launch and capture arrivals are 53 ps
+apart.
+
 Liberty margin on the ``ahb_hwrite`` setup arc
 ----------------------------------------------
 
@@ -450,18 +611,26 @@ libraries, not sign-off's own extraction.
 Not done or not checked
 -----------------------
 
+- The build of c82b453 ran the whole ``make signoff`` target, but not
+  from an empty build folder: synthesis, floorplan and placement were
+  taken from the build of 1969d1a after their stage hashes came out equal,
+  and the tree stage ran on its own just before. Its placement comes from
+  the fresh clone of a6b2235, so the chain starts from synthesis in an
+  empty build folder, but no single ``make signoff`` has yet taken release
+  1.3 from an empty build folder to a signed-off database.
+- In that build ``check-spares`` failed for want of the placement report
+  that was not copied, and passed on a rerun on the same database.
+- ``check-spare-tracks`` fails on 40 pins (pending). M2 obstructions over
+  the spare pins during routing were tried in release 1.3's first builds
+  and left the router with 427 violations (design review row J12); they
+  were not tried in the ECO stage.
+- The register skew of ``clk`` rose from 38.7 to 47.9 ps with the SRAM
+  taps, and the slowest clock net is 57.2 ps at TT; the cause of either
+  rise was not traced.
 - The build of 1969d1a ran the release 1.3 steps of ``make signoff``, not
-  the whole target: the rebuild of releases 1.1 and 1.2 in the
-  clean run of 83e5003 was stopped, so the last rebuild of both is that of
-  a730661.
-- Its stages up to the routed database ran at a6b2235; their inputs equal
-  those of 1969d1a (stage hashes), and the ECO stage onward ran at
-  1969d1a. Sign-off's bench ran the cases of that commit, the
-  ``snapshot_clear_reset`` rounds at 1, 2 and 3 ``hclk`` edges after the
-  copy included.
-- ``check-clock-tree`` fails on the SRAM offset (26.0 ps against 20 ps)
-  and ``check-spare-tracks`` on 41 pins; both pending. A column split for
-  ``clkbuf_column_0`` was not tried.
+  the whole target: its stages up to the routed database ran at a6b2235
+  (inputs equal to those of 1969d1a by stage hashes), and the ECO stage
+  onward ran at 1969d1a.
 - The revision bit flip (``make revision-flip``) has not been run, so the
   masks that one bit changes (M1, V1 and M2 expected) are not measured
   (design review row J1).

@@ -12,7 +12,7 @@ macros of the new release, and placed four times on the demodulator ASIC.
 ![routed block](runs/release_1.3_route.png)
 
 The picture is the routed ECO database of release 1.3 (M = 4), build of
-1969d1a: the SRAM row along the south edge, prefilter and AHB slave at the
+c82b453: the SRAM row along the south edge, prefilter and AHB slave at the
 west end, recursions and combiner above the row, with the M7 to M9 power
 straps over the whole strip.
 
@@ -21,75 +21,74 @@ straps over the whole strip.
 The sources are release 1.3, a respin of every layer with the function of
 release 1.2 and the snapshot clear rule of the specification (Handshakes),
 REVISION (0x3F8) reading 0x00000103 from revision cells, a `clk` tree built
-by script for hand-off (specification, Clocking), a revised spare mix and
-fewer routing tracks over the spare groups. Release 1.3 gives **SIGNOFF
-PASS** (29 checks), but two of the project's own targets are missed and
-stand in `signoff/pending`, so **release 1.3 is not signed off** under the
-project's rule: the west SRAM clock pins reach 26.0 ps from the register
-mean at SS (target 20 ps), and 41 of 2,912 spare-cell pins have fewer than
-two free M2 tracks. See [Release 1.3](runs/release_1.3.rst). Releases 1.1
-and 1.2 stay signed off.
+by script for hand-off with the SRAM gates on taps of their own
+(specification, Clocking), a revised spare mix and fewer routing tracks
+over the spare groups. Release 1.3 gives **SIGNOFF PASS** (29 checks) and
+meets every clock tree target, but one of the project's own targets is
+missed and stands in `signoff/pending`, so **release 1.3 is not signed
+off** under the project's rule: 40 of 2,912 spare-cell pins have fewer
+than two free M2 tracks (one output has none). See
+[Release 1.3](runs/release_1.3.rst). Releases 1.1 and 1.2 stay signed off,
+and the same run rebuilt both equal to their released layouts.
 
-Every release 1.3 figure below comes from one build in a fresh clone with
-an empty build folder: the flow from synthesis to the routed database at
-a6b2235, whose inputs up to that stage equal those of 1969d1a, then the
-ECO stage, `signoff run --record` and the own checks at 1969d1a. It ran the
-release 1.3 steps of `make signoff`, not the rebuild of releases 1.1 and
-1.2. Three own checks could not build the ECO netlist, for want of a
-simulation model of the SRAM clock gate; with the model added (c906f55),
-`check-scan`, `check-reset-x` and the bad inputs passed on the same
-database. Later commits change documents, run records and pictures.
+Every release 1.3 figure below comes from the build of c82b453: one `make
+signoff` (release 1.3 at 6 threads, the rebuild of releases 1.1 and 1.2
+at 8), which took synthesis, floorplan and placement from the build of
+1969d1a, whose stage hashes it computed again and found equal, and ran
+the clock tree stage and everything after it itself. The placement of
+the build of 1969d1a comes from a fresh clone of a6b2235 with an empty
+build folder. Later commits change documents, run records and pictures.
 
-- Sign-off: setup +51.3 ps at SS, hold +8.8 ps at FF, no slew, capacitance
+- Sign-off: setup +52.9 ps at SS, hold +10.5 ps at FF, no slew, capacitance
   or clock-pin slew miss, 0 router violations, 0 opens, DRC and LVS clean
-  as far as the kit's deck and tracing reach, IR drop 0.69%, 70.1 mW.
-- Own checks: 15 of 20 pass in the run, 18 of 20 with the three rerun on
-  the same database; `check-clock-tree` and `check-spare-tracks` fail as
-  above. The `clk` tree gives registers at 267.9 to 306.6 ps at SS, skew
-  38.7 ps at SS and 25.4 ps at FF, `hclk` skew 23.6 ps, and 54.6 ps on the
-  slowest clock net at TT.
-- The clean `make signoff` of 83e5003, with the earlier clock tree and ECO
-  stage, routed clean but its ECO stage failed in three attempts on a new
-  pin without access each time (`DRT-1231`), so its sign-off found no ECO
-  database. The ECO stage now routes every signal wire again (1969d1a).
-  Its rebuild of releases 1.1 and 1.2 was stopped unfinished; e29988e has
-  not changed since the clean run of a730661 rebuilt both equal to their
-  layer digests and signed them off again.
-- CI (`.ci/run`, empty HOME) passed on dec7837, after the last change to
-  the build: 7 passed, 0 failed, 31.3 minutes. Later commits change the
-  README only.
+  as far as the kit's deck and tracing reach, IR drop 0.69%, 70.2 mW.
+- Own checks: 18 of 20 pass in the run and 19 of 20 with `check-spares`
+  rerun on the same database (in the run it found no placement spare
+  table, a report that had not been copied with the placement);
+  `check-spare-tracks` fails as above. The `clk` tree gives registers at
+  269.4 to 317.3 ps at SS, skew 47.9 ps at SS and 35.0 ps at FF, SRAM pins
+  within 15.9 ps of the register mean (limit 20 ps; 26.0 ps in the build
+  of 1969d1a), `hclk` skew 23.8 ps, and 57.2 ps on the slowest clock net at
+  TT.
+- Releases 1.1 and 1.2, rebuilt in the same run from e29988e: all 43
+  layers equal to each release's digest, SIGNOFF PASS (27 and 29 checks),
+  18 of 18 own checks each, recorded figures equal to the committed ones.
+- `make -j2 handoff` passed on the release 1.3 database (see Hand-off).
+- CI (`.ci/run`, empty HOME) passed on c82b453, in a fresh clone: 7
+  passed, 0 failed, 22.9 minutes. Later commits change documents, run
+  records and pictures only.
 
-| target | limit | release 1.3 (build of 1969d1a) | release 1.2 (run of 555188f) | from |
+| target | limit | release 1.3 (build of c82b453) | release 1.2 (run of 555188f) | from |
 |---|---|---|---|---|
 | throughput | 400 Msym/s (LLR pairs per us) | 400 | 400 | bench `test=workload` |
 | sample-in to LLR-out latency | at most 2,100 cycles | 1,560 (1,559 for odd arrivals), every LLR checked | 1,560, every LLR checked | bench, every run |
 | port outputs against the reference model | bit- and cycle-exact | 12 of 12 runs exact on the RTL, and on the synthesized and ECO netlists from 3 random starts and all ones; 48 of 48 random-start RTL runs | 12 of 12 runs exact on the release 1.2 RTL and cases, and on both netlists | bench, gatesim, `make bench-random` |
 | mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | 90% (27 of 30), 100% (20 of 20) | mutants |
 | coverage | 90% lines and branches | 98.7% lines, 96.9% branches | 98.7% lines, 96.8% branches | coverage |
-| core clock setup | 1.25 ns at SS, 5% OCV, 38 ps | +51.3 ps worst (SS) | +29.8 ps worst (SS) | slack, extracted |
-| hold | 0 at every corner | +8.8 ps worst (FF) | +2.4 ps worst (FF) | slack, extracted |
-| fabric clock and shift mode | 5.0 ns func, 10 ns shift | met (shift setup +759 ps at SS) | met (shift setup +641 ps at SS) | slack |
-| slew, capacitance, port buffers | Liberty and SDC limits | met, worst slew 279 ps of 320, worst capacitance 20.3 of 23.0 fF; every port buffered | met, worst slew 287.9 ps of 320 | electrical |
-| clock-pin slew | 60 ps at TT | 41.1 ps | 46.5 ps | clocks |
+| core clock setup | 1.25 ns at SS, 5% OCV, 38 ps | +52.9 ps worst (SS) | +29.8 ps worst (SS) | slack, extracted |
+| hold | 0 at every corner | +10.5 ps worst (FF) | +2.4 ps worst (FF) | slack, extracted |
+| fabric clock and shift mode | 5.0 ns func, 10 ns shift | met (shift setup +750 ps at SS) | met (shift setup +641 ps at SS) | slack |
+| slew, capacitance, port buffers | Liberty and SDC limits | met, worst slew 293 ps of 320, worst capacitance 18.2 of 23.0 fF; every port buffered | met, worst slew 287.9 ps of 320 | electrical |
+| clock-pin slew | 60 ps at TT | 40.8 ps | 46.5 ps | clocks |
 | static IR drop | at most 3% per rail | 0.69% (4.8 mV) from the M9 pins | 0.69% (4.8 mV) | ir |
-| DRC, LVS, routing | clean | clean: 0 router violations, 0 of 69,533 nets open, LVS clean, deck clean on the 76 of 378 windows that it ran | clean, likewise | drc, lvs, routing |
+| DRC, LVS, routing | clean | clean: 0 router violations, 0 of 69,547 nets open, LVS clean, deck clean on the 76 of 378 windows that it ran | clean, likewise | drc, lvs, routing |
 | equivalence, RTL match, crossings | clean | pass; the one-bit revision fault caught by equiv | pass | equiv, rtl, crossings, faults |
-| power |  | 70.1 mW (48.0 mW SRAMs, estimate; clock 2.9 mW) | 70.2 mW | power |
+| power |  | 70.2 mW (48.0 mW SRAMs, estimate; clock 2.87 mW) | 70.2 mW | power |
 | size | about 47,000 cells, 14 macros | 68,632 synthesized at M = 4; 14 macros | 68,263 synthesized | size |
 | outline | frozen at RTL freeze, die at most 34,332 um2 | die 414.18 x 82.89 um (34,331 um2), pins and macros as release 1.1; 55.0% placed | unchanged | placement, goals, `make check-floorplan` |
 | SLVT share | at most 35% of cells | 20.5% | 21.2% | `make check-slvt` |
 | macros of the new release only | no `fakeram_256x128` | 12 `fakeram_256x64`, 2 `fakeram7_256x32` in the database and in the GDS | unchanged | `make check-macros-gds` |
 | scan | chains of at most 800 flops | 12 chains, at most 671, all shift correctly | 12 chains, all shift correctly | `make check-scan` |
 | reset | no unknown output after reset | none unknown | none unknown | `make check-reset-x` |
-| clock tree | project targets: `clk` insertion 350 ps, skew 60 ps, SRAM pins within 20 ps of the register mean, clock nets 60 ps at TT, `hclk` skew 31.2 ps | `clk` 267.9 to 306.6 ps at SS, skew 38.7 (SS) and 25.4 (FF); **SRAM pins up to 26.0 ps** (14.4 at FF); slowest net 54.6 ps; `hclk` 23.6 ps | `clk` 379 to 496 ps, skew 116.4; `hclk` 31.2 | `make check-clock-tree` |
+| clock tree | project targets: `clk` insertion 350 ps, skew 60 ps, SRAM pins within 20 ps of the register mean, clock nets 60 ps at TT, `hclk` skew 31.2 ps | `clk` 269.4 to 317.3 ps at SS, skew 47.9 (SS) and 35.0 (FF); SRAM pins within 15.9 ps (8.9 at FF); slowest net 57.2 ps; `hclk` 23.8 ps | `clk` 379 to 496 ps, skew 116.4; `hclk` 31.2 | `make check-clock-tree` |
 | timing exceptions | only crossings and scan ports | all in the allowed classes | unchanged | `make check-exceptions` |
 | library arcs | none unmatched between corners | none used | none used | `make check-corner-arcs` |
 | routing layers | signals M1 to M7 | M2 to M7, none on M8 or M9 | M2 to M7 | routing |
-| spare cells | for metal-only changes | 864 in 72 groups, fixed, tied and unconnected; **41 of 2,912 pins with fewer than 2 free M2 tracks** | 100 used, 764 left | `make check-spares`, `make check-spare-tracks` |
+| spare cells | for metal-only changes | 864 in 72 groups, fixed, tied and unconnected; **40 of 2,912 pins with fewer than 2 free M2 tracks** | 100 used, 764 left | `make check-spares`, `make check-spare-tracks` |
 
 The release 1.2 column comes from the clean run of 555188f, which signed
-off releases 1.1 and 1.2; the run of a730661 rebuilt both equal to their
-digests and recorded figures.
+off releases 1.1 and 1.2; the runs of a730661 and c82b453 rebuilt both
+equal to their digests and recorded figures.
 
 One `make signoff THREADS=8` of 555188f in a fresh clone with an empty
 build folder built release 1.1 from its own sources, compared it with the
@@ -179,12 +178,13 @@ release:
 - The trunk of the `clk` tree had nets up to 178 ps of slew at TT after
   routing, and no non-default rule. Release 1.3 replaces the tree (gates at
   their sinks, buffer sizes by level, double spacing on the trunk, taps
-  split after the leaf split); its slowest clock net is 54.6 ps at TT, but
-  its west SRAM clock pins are 26.0 ps from the register mean (pending).
+  split after the leaf split, SRAM gates on taps of their own); it meets
+  every clock tree target (slowest clock net 57.2 ps at TT, SRAM pins within
+  15.9 ps of the register mean).
 - The FF Liberty check passes with 2.6 ps of margin in release 1.1 (1.8 ps
   at SS and FF in release 1.2, on the setup arc of `ahb_hwrite`, traced to
   the longer REVISION path under the chip's fixed `hclk` uncertainty, see
-  [Release 1.3](runs/release_1.3.rst); 1.24 ps at SS in release 1.3), and the
+  [Release 1.3](runs/release_1.3.rst); 1.35 ps at SS in release 1.3), and the
   hand-off SDCs were read in OpenROAD only. The models carry no derate, since
   `write_timing_model` leaves it out, so the chip must apply the derates of
   the integration notes.
@@ -210,11 +210,11 @@ database into `build/handoff/`: the merged GDS, a LEF abstract, Liberty
 models at SS, TT and FF, the netlist with and without physical cells, the
 SPEF, each mode's SDC, the pin order and the macro placement. The
 integration notes (doc/integration.rst) tell the chip team how to use them.
-None of these files is committed. For release 1.3, `make -j4 handoff` ran
-on the routed ECO database of the build of 1969d1a, with that run's
+None of these files is committed. For release 1.3, `make -j2 handoff` ran
+on the routed ECO database of the build of c82b453, with that run's
 sign-off parasitics, and passed: the Liberty models at SS and FF against
 the block's own timing with the chip's derates (84 arcs each, worst
-optimism -1.24 and -1.14 ps, against -1.80 and -1.82 ps for release 1.2),
+optimism -1.35 and -1.13 ps, against -1.80 and -1.82 ps for release 1.2),
 each mode's SDC at SS and FF read on its own without the sign-off tool's
 files (port slacks within 0.0009 ps of sign-off), the LEF and GDS checks,
 and the pin and macro tables, equal to release 1.1's (`make handoff-pins`:
@@ -267,8 +267,9 @@ takes the flow through placement with its own checks, runs
 `signoff run --early` on the placed database, checks the floorplan and scan
 targets, and runs the project's own checks (`check-macros`, `check-slvt`,
 `check-scan`, `check-reset-x`, `check-exceptions`, `check-corner-arcs`,
-`check-spares`) on the placed database. It took 31.3 minutes for
-dec7837.
+`check-spares`) on the placed database. It took 22.9 minutes for
+c82b453 on an otherwise idle machine (31.3 minutes for dec7837, beside
+other runs).
 
 `make signoff` runs two builds side by side. Releases 1.1 and 1.2 are
 rebuilt in a work tree of e29988e by that commit's own `make signoff` at 8
