@@ -34,8 +34,9 @@ and the same run rebuilt both equal to their released layouts.
 Every release 1.3 figure below comes from the build of c82b453: one `make
 signoff` (release 1.3 at 6 threads, the rebuild of releases 1.1 and 1.2
 at 8), which took synthesis, floorplan and placement from the build of
-1969d1a, whose stage hashes it computed again and found equal, and ran
-the clock tree stage and everything after it itself. The placement of
+1969d1a, whose stage hashes it computed again and found equal, and the
+clock tree stage, which ran in the same work tree just before (`make` of
+its database); it ran everything after that stage itself. The placement of
 the build of 1969d1a comes from a fresh clone of a6b2235 with an empty
 build folder. Later commits change documents, run records and pictures.
 
