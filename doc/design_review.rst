@@ -571,6 +571,10 @@ K3).
        the detailed router with 427 violations (187 M2 shorts) in the clean
        run of a730661, so only the reduced capacity over the groups stays,
        and the check reports the pins that it leaves short of free tracks.
+       Obstructions on two tracks a pin in the ECO stage alone, with one
+       track open at each tied input, were tried on the build of c82b453:
+       the router kept 51 shorts of the tie nets against them and the
+       trial was stopped.
      - ``make check-spare-tracks``
    * - K1
      - With the flags cleared two cycles after the core sees the request

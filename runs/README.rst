@@ -305,6 +305,16 @@ so every figure on a macro path is an estimate.
      - 0
      - 0
      - 18,593
+   * - `Release 1.3 <release_1.3.rst>`_ (c82b453, ECO stage trial with M2
+       obstructions at the spare pins)
+     - ECO detailed route stopped at its 7th iteration, 51 shorts of tie
+       nets against the obstructions
+     - not timed
+     - not timed
+     - not timed
+     - not measured
+     - 55 (stopped)
+     - not measured
 
 Area is cell and macro area as placed (the first row is the synthesized
 netlist before scan). Hold is the worst hold slack before the clock tree,

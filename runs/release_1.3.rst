@@ -164,6 +164,30 @@ Stage times in minutes: clock tree 3.0 (before ``make signoff``), repair
 after the tree 2.0, global route 5.5, detailed route 45.8, final 2.1, ECO
 58.5, ECO GDS 0.4.
 
+Spare tracks in the ECO stage (trial)
+-------------------------------------
+
+The ECO stage routes every signal wire again, so a trial held the tracks
+that ``make check-spare-tracks`` counts during that route only, on the
+final database of the build of c82b453 (same ECO stage otherwise, 6
+threads). Before its detailed route, M2 obstructions one track wide and
+120 nm long were put over the middle of each unused spare pin and open
+revision output, on the two tracks nearest the middle of the pin; a tied
+input kept one track open for its tie net, and a window that would cover
+another pin's open track or another cell's M1 pin moved to the next
+track. The obstructions were to be taken off after the route::
+
+    spare tracks: 4834 M2 windows held, 2438 left open beside other pins, 2088 tracks open for tie nets, 711 pins with fewer held windows
+
+Every pin found access (no ``DRT-1231``), but the router did not converge:
+27,813 violations, then 3,486, 2,412, 145, 59, 55 and 55, against 0 by
+the seventh iteration without the obstructions. All 51 shorts left after
+the fifth iteration were tie nets (``spare_*_low``) against held windows:
+a tie net runs along a row of its group's inputs on M2 and crosses the
+windows held over the other pins of the group. The run was stopped in its
+seventh iteration. The next step would keep the tie nets' wires from the
+main route and hold only windows clear of them; it was not tried.
+
 Build of a6b2235 and 1969d1a
 ----------------------------
 
@@ -622,8 +646,9 @@ Not done or not checked
   that was not copied, and passed on a rerun on the same database.
 - ``check-spare-tracks`` fails on 40 pins (pending). M2 obstructions over
   the spare pins during routing were tried in release 1.3's first builds
-  and left the router with 427 violations (design review row J12); they
-  were not tried in the ECO stage.
+  and left the router with 427 violations (design review row J12). A
+  trial in the ECO stage is in the section Spare tracks in the ECO stage
+  (trial); it did not converge, and its script is not in the tree.
 - The register skew of ``clk`` rose from 38.7 to 47.9 ps with the SRAM
   taps, and the slowest clock net is 57.2 ps at TT; the cause of either
   rise was not traced.

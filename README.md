@@ -46,7 +46,9 @@ build folder. Later commits change documents, run records and pictures.
 - Own checks: 18 of 20 pass in the run and 19 of 20 with `check-spares`
   rerun on the same database (in the run it found no placement spare
   table, a report that had not been copied with the placement);
-  `check-spare-tracks` fails as above. The `clk` tree gives registers at
+  `check-spare-tracks` fails as above (a trial that held M2 tracks at the
+  spare pins during the ECO stage's route left 51 tie-net shorts and was
+  stopped). The `clk` tree gives registers at
   269.4 to 317.3 ps at SS, skew 47.9 ps at SS and 35.0 ps at FF, SRAM pins
   within 15.9 ps of the register mean (limit 20 ps; 26.0 ps in the build
   of 1969d1a), `hclk` skew 23.8 ps, and 57.2 ps on the slowest clock net at
