@@ -58,8 +58,8 @@ build folder. Later commits change documents, run records and pictures.
   18 of 18 own checks each, recorded figures equal to the committed ones.
 - `make -j2 handoff` passed on the release 1.3 database (see Hand-off).
 - CI (`.ci/run`, empty HOME) passed on c82b453, in a fresh clone: 7
-  passed, 0 failed, 22.9 minutes. Later commits change documents, run
-  records and pictures only.
+  passed, 0 failed, 22.9 minutes, and again on c1f3366 (documents and
+  run records changed since): 7 passed, 0 failed, 25.1 minutes.
 
 | target | limit | release 1.3 (build of c82b453) | release 1.2 (run of 555188f) | from |
 |---|---|---|---|---|
