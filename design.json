@@ -63,7 +63,7 @@
       "+test=core_reset,core_reset_apply",
       "+test=fabric_reset,fabric_reset_apply",
       "+test=both_resets,both_resets_apply",
-      "+test=apply_idle",
+      "+test=apply_idle,snapshot_clear_events",
       "+test=ahb,fabric_reset_snapshot",
       "+test=dirty_reset,both_resets_snapshot",
       "+test=handshake_resets,core_reset_snapshot",

@@ -274,6 +274,27 @@ def main():
            "fabric's copy in the nominal timing %s"
            % (", ".join(str(offset) for _, offset, _, _ in wanted[:-1]) + " and %d" % wanted[-1][1], found))
 
+    # EVENTS BETWEEN A CAPTURE WITH CLEAR AND THE CLEAR
+    case = gc.case_snapshot_clear_events()
+    core_in, fab_in, _, fab_out, _, _, errors = case.build()
+    errors += gc.flag_check_errors(case, fab_out) + gc.clear_event_errors(case)
+    overrun = []
+    for j, line in enumerate(fab_in[:-1]):
+        _, transfer, write, _, addr, _ = line
+        check, _, _, data, mask = fab_out[j + 1]
+        if transfer and not write and addr == fm.ADDR_STATUS and check:
+            overrun.append(data >> 8 & 1 if mask >> 8 & 1 else None)
+    expect(not errors and overrun == [0, 1] * len(gc.CLEAR_EVENT_OFFSETS),
+           "snapshot_clear_events: OVERRUN reads 0 after two snapshots with CLEAR and 1 after an overrun "
+           "between the capture and the clear %s %s" % (overrun, errors))
+    early = gc.case_snapshot_clear_events(offsets=(30,))
+    expect(gc.flag_check_errors(early, early.build()[3]) != [],
+           "snapshot_clear_events: the generator rejects an overrun 20 edges after the capture, whose flag "
+           "the model leaves unchecked")
+    late = gc.case_snapshot_clear_events(offsets=(60,))
+    expect(gc.clear_event_errors(late) != [],
+           "snapshot_clear_events: the generator rejects an overrun after the clear")
+
     # STORED METRIC FORMAT
     survivors = [(3, 100), (7, 300), (1, 5000), (9, 20000)]
     expect(fm.stored_set(survivors, 4) == ((3, 0), (7, 200), (1, 4095), (9, 4095)), "M = 4 stored metrics")

@@ -374,6 +374,8 @@ class Trace:
         self.fabric_out = []      # per hclk edge: (hreadyout, hresp, read) where read is None or tuple
         self.pending = []         # per hclk edge: (APPLY_PENDING, SNAPSHOT_PENDING) after the edge
         self.copies = []          # hclk edges at which the fabric copies a snapshot
+        self.captures = []        # clk edges at which the core captures a snapshot
+        self.clear_edges = []     # clk edges at which a CLEAR takes effect
         self.errors = []
 
 
@@ -718,6 +720,7 @@ def cosim(core_in, fab_in, timing=NOMINAL, stop_hclk=None, debug=None, release=B
                 st["copy"] = None
             elif i == copy[1] + CLEAR_WAIT + 1:
                 seg.clears.append(copy[0])
+                trace.clear_edges.append(i)
                 st["copy"] = None
         if st["sack"]:
             if not sreq_seen:
@@ -727,9 +730,11 @@ def cosim(core_in, fab_in, timing=NOMINAL, stop_hclk=None, debug=None, release=B
         elif sreq_seen and st["sreq_low_seen"] and hrst_seen(i):
             if st["copy"] is not None:
                 seg.clears.append(st["copy"][0])
+                trace.clear_edges.append(i)
                 st["copy"] = None
             clear = from_fabric(sclr_hist, i)
             captures_all.append((i, len(trace.segments) - 1, clear))
+            trace.captures.append(i)
             st["sack"] = 1
             st["clear_at"] = i if clear else None
 

@@ -120,6 +120,8 @@ class Case:
         self.rng = random.Random(seed)
         self.tx = Transmitter(random.Random(seed + 1), noise, self.pilot_words)
         self.sent = {}
+        self.flag_checks = []     # (hclk edge of a STATUS read, bit, value it must be checked at)
+        self.clear_events = []    # (clk edge of a SNAPSHOT write with CLEAR, flag event before its clear)
 
     # CORE STIMULUS
     def core_reset(self, start, length=16):
@@ -243,6 +245,33 @@ class Case:
         core_in, fab_in = self.stimulus()
         core_out, fab_out, traces, results, errors = fm.run(core_in, fab_in, m, release=self.release)
         return core_in, fab_in, core_out, fab_out, traces, results, errors
+
+
+def flag_check_errors(case, fab_out):
+    """STATUS reads whose flag bit the case needs checked at a given value."""
+    errors = []
+    for j, bit, value in case.flag_checks:
+        check, _, _, data, mask = fab_out[j + 1]
+        if not check or not (mask >> bit) & 1:
+            errors.append("STATUS bit %d of the read at hclk edge %d is not checked" % (bit, j))
+        elif (data >> bit) & 1 != value:
+            errors.append("STATUS bit %d of the read at hclk edge %d is %d, not %d"
+                          % (bit, j, (data >> bit) & 1, value))
+    return errors
+
+
+def clear_event_errors(case):
+    """Flag events that must come after the capture of their SNAPSHOT with CLEAR and before its clear."""
+    core, fab = case.stimulus()
+    trace = fm.cosim(core, fab)
+    errors = []
+    for write, edge in case.clear_events:
+        capture = next((x for x in trace.captures if x > write), None)
+        clear = next((x for x in trace.clear_edges if x > write), None)
+        if capture is None or clear is None or not capture < edge < clear:
+            errors.append("flag event at clk edge %d is not between the capture (%s) and the clear (%s) of the "
+                          "SNAPSHOT at %d" % (edge, capture, clear, write))
+    return errors
 
 
 def unanswered_pairs(case, traces):
@@ -728,6 +757,46 @@ def case_snapshot_clear_reset(release=fm.BASE_RELEASE):
     return case
 
 
+# Clk edges from the address phase of the SNAPSHOT write with CLEAR to the
+# overrun of each round of snapshot_clear_events. Each must come after the
+# capture and before the clear in the nominal timing of the model, and
+# outside the edges around the capture that the model leaves unchecked.
+CLEAR_EVENT_OFFSETS = (38, 40, 42, 44)
+
+
+def case_snapshot_clear_events(release=fm.BASE_RELEASE, offsets=CLEAR_EVENT_OFFSETS):
+    case = Case("snapshot_clear_events", 3000, 1414, release=release)
+    j = start(case)
+    j = configure(case, j, make_config())
+    last = 0
+    for offset in offsets:
+        # flags at 0: two snapshots with CLEAR and no event between them
+        for _ in range(2):
+            j = snapshot(case, j, 6)
+            j = case.settle(j, margin=2, limit=100)
+        j = case.read(j, fm.ADDR_STATUS)
+
+        # SNAPSHOT with CLEAR, then an overrun after the capture and before
+        # the clear: the pair at edge - 2 is taken, the one at edge - 1 is
+        # the overrun, whose flag event is at edge.
+        command = case.quiet_edge(j + 2, before=80, after=160)
+        case.write(command, fm.ADDR_CTRL, 6)
+        edge = 4 * command + offset
+        case.pair(edge - 2)
+        case.pair(edge - 1)
+        case.clear_events.append((4 * command, edge))
+        last = edge
+        j = case.settle(command + 1, margin=2, limit=100)
+
+        # The next snapshot must show the overrun.
+        j = snapshot(case, j, 2)
+        j = case.settle(j, margin=2, limit=100)
+        case.flag_checks.append((j, 8, 1))
+        j = case.read(j, fm.ADDR_STATUS)
+    trim(case, max(4 * j + 40, last + fm.LATENCY_EDGES + 40))
+    return case
+
+
 def case_boundary(release=fm.BASE_RELEASE):
     case = Case("boundary", 4500, 1111, noise=9.0, release=release)
     j = start(case)
@@ -1025,6 +1094,7 @@ CASE_BUILDERS = {
     "dirty_reset": case_dirty_reset,
     "handshake_resets": case_handshake_resets,
     "snapshot_clear_reset": case_snapshot_clear_reset,
+    "snapshot_clear_events": case_snapshot_clear_events,
     "boundary": case_boundary,
     "random": case_random,
 }
@@ -1050,6 +1120,8 @@ def main():
         late = unanswered_pairs(case, traces)
         if late:
             errors.append("%d kept pairs have no LLR before the end of the case" % late)
+        errors += flag_check_errors(case, fab_out)
+        errors += clear_event_errors(case)
         for error in errors:
             print("%s: %s" % (name, error))
         failed |= bool(errors)
@@ -1078,6 +1150,18 @@ def copy_offset():
     j = configure(case, start(case), make_config()) + 4
     case.write(j, fm.ADDR_CTRL, 6)
     return copy_edge(case, j) - j
+
+
+def clear_offsets():
+    """Clk edges from the address phase of a SNAPSHOT write with CLEAR to its capture and to its clear."""
+    case = Case("probe", 2000, 1)
+    j = configure(case, start(case), make_config()) + 4
+    case.write(j, fm.ADDR_CTRL, 6)
+    core, fab = case.stimulus()
+    trace = fm.cosim(core, fab)
+    capture = next(x for x in trace.captures if x > 4 * j)
+    clear = next(x for x in trace.clear_edges if x > 4 * j)
+    return capture - 4 * j, clear - 4 * j
 
 
 def write_readme():
@@ -1151,6 +1235,20 @@ def write_readme():
     text += "\nFabric reset after a snapshot with CLEAR\n----------------------------------------\n\n"
     text += textwrap.fill(rounds, 79) + "\n\n" + textwrap.fill(dropped, 79) + "\n\n"
     text += textwrap.fill(copied, 79, break_on_hyphens=False) + "\n"
+    offsets = ["%d" % x for x in CLEAR_EVENT_OFFSETS]
+    events = (
+        "``snapshot_clear_events`` plays %s rounds. Each begins with two snapshots with CLEAR and a read of the "
+        "flags at 0, then writes SNAPSHOT with CLEAR and sends an overrun whose flag event comes %s and %s clk "
+        "edges after the address phase of that write in turn. In the nominal timing of the model the core "
+        "captures the snapshot %d edges after the address phase and clears the flags %d edges after it, so "
+        "each overrun comes after the capture and before the clear. A snapshot without CLEAR follows, and "
+        "STATUS must read OVERRUN at 1, since the cleared flags keep every event after the capture. The "
+        "generator fails if that bit is left unchecked in any round, or if an overrun falls outside the capture "
+        "and the clear in the nominal timing. The case is played after ``apply_idle`` "
+        "in the same run."
+        % ((counts[len(CLEAR_EVENT_OFFSETS)], ", ".join(offsets[:-1]), offsets[-1]) + clear_offsets()))
+    text += "\nEvents between a capture with CLEAR and the clear\n" + "-" * 50 + "\n\n"
+    text += textwrap.fill(events, 79, break_on_hyphens=False) + "\n"
     words = fm.RELEASES[BASE_RELEASE].pilot_words
     release = (
         "The cases are those of release %s, the function of the sources. Its pilot words are those of release "
