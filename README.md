@@ -38,7 +38,9 @@ at 8), which took synthesis, floorplan and placement from the build of
 clock tree stage, which ran in the same work tree just before (`make` of
 its database); it ran everything after that stage itself. The placement of
 the build of 1969d1a comes from a fresh clone of a6b2235 with an empty
-build folder. Later commits change documents, run records and pictures.
+build folder. Later commits change documents, run records, pictures and
+the model, the bench cases and the run list (387c675, no RTL or flow
+change).
 
 - Sign-off: setup +52.9 ps at SS, hold +10.5 ps at FF, no slew, capacitance
   or clock-pin slew miss, 0 router violations, 0 opens, DRC and LVS clean
@@ -57,6 +59,14 @@ build folder. Later commits change documents, run records and pictures.
   layers equal to each release's digest, SIGNOFF PASS (27 and 29 checks),
   18 of 18 own checks each, recorded figures equal to the committed ones.
 - `make -j2 handoff` passed on the release 1.3 database (see Hand-off).
+- Bench case `snapshot_clear_events` (387c675, no RTL change): an overrun
+  after a capture with CLEAR and before its clear must read 1 in STATUS
+  at the next snapshot. `make test` on 387c675 passed (bench 16 of 16,
+  lines 98.7%, branches 96.9%, mutants 90% and 100%, as in the build of
+  c82b453), and `make bench-random` 48 of 48. The bench with the clear
+  taking `kept_events & flag_events` instead of `|` fails (4 mismatches,
+  OVERRUN read 0). The build of c82b453 ran its netlists without this
+  case, and no netlist has run it since.
 - CI (`.ci/run`, empty HOME) passed on c82b453, in a fresh clone: 7
   passed, 0 failed, 22.9 minutes, and again on c1f3366 (documents and
   run records changed since): 7 passed, 0 failed, 25.1 minutes.
@@ -65,7 +75,7 @@ build folder. Later commits change documents, run records and pictures.
 |---|---|---|---|---|
 | throughput | 400 Msym/s (LLR pairs per us) | 400 | 400 | bench `test=workload` |
 | sample-in to LLR-out latency | at most 2,100 cycles | 1,560 (1,559 for odd arrivals), every LLR checked | 1,560, every LLR checked | bench, every run |
-| port outputs against the reference model | bit- and cycle-exact | 12 of 12 runs exact on the RTL, and on the synthesized and ECO netlists from 3 random starts and all ones; 48 of 48 random-start RTL runs | 12 of 12 runs exact on the release 1.2 RTL and cases, and on both netlists | bench, gatesim, `make bench-random` |
+| port outputs against the reference model | bit- and cycle-exact | 12 of 12 runs exact on the RTL, and on the synthesized and ECO netlists from 3 random starts and all ones; 48 of 48 random-start RTL runs; with the case `snapshot_clear_events` (387c675): 12 of 12 RTL runs and 48 of 48 random-start RTL runs, not run on the netlists | 12 of 12 runs exact on the release 1.2 RTL and cases, and on both netlists | bench, gatesim, `make bench-random` |
 | mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | 90% (27 of 30), 100% (20 of 20) | mutants |
 | coverage | 90% lines and branches | 98.7% lines, 96.9% branches | 98.7% lines, 96.8% branches | coverage |
 | core clock setup | 1.25 ns at SS, 5% OCV, 38 ps | +52.9 ps worst (SS) | +29.8 ps worst (SS) | slack, extracted |
