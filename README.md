@@ -69,7 +69,9 @@ change).
   case, and no netlist has run it since.
 - CI (`.ci/run`, empty HOME) passed on c82b453, in a fresh clone: 7
   passed, 0 failed, 22.9 minutes, and again on c1f3366 (documents and
-  run records changed since): 7 passed, 0 failed, 25.1 minutes.
+  run records changed since): 7 passed, 0 failed, 25.1 minutes, and on
+  22cdd50 (with `snapshot_clear_events`): 7 passed, 0 failed, 21.6
+  minutes.
 
 | target | limit | release 1.3 (build of c82b453) | release 1.2 (run of 555188f) | from |
 |---|---|---|---|---|
